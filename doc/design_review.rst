@@ -1,0 +1,81 @@
+Design review
+=============
+
+The plan was reviewed before design work by reading the requirements and
+the plan alone and working concrete cases through it. A second reading of
+the plan later added cases S1 to S3. Each finding below was fixed in the
+plan, and the specification carries the fix. The last column names the
+testbench run (``+test=NAME``) or flow step that covers it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 15
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - ``vec_ready`` seen a cycle late: the output register presents the same result twice. AXI4-Lite B and R alike.
+     - critical
+     - ``vec_ready``, ``s_axil_bready`` and ``s_axil_rready`` reach their output register's load enable through one gate
+     - ``random`` (ready toggled and held), ``regs``
+   * - R2
+     - Back-to-back blocks of one coding unit: the second block's updater reads the first block's columns before they are written, so its row means use stale luma
+     - major
+     - rows are written to the banks when accepted, neighbour reads follow the last row, ``rec_ready`` holds the rows back meanwhile
+     - ``burst``
+   * - R3
+     - A running search reads a tile that an update is writing while its validity comes from the live map
+     - major
+     - the search copies the map at its first table read and uses only the copy; visibility stated in port cycles with an either window
+     - ``random``, ``visibility``
+   * - R4
+     - A reset with a clock gate closed: gated flops keep their state, so the first result after reset is an old block's
+     - major
+     - every gate enable is ORed with its domain's reset; unused lanes are cleared at pass start and masked
+     - ``reset_core``
+   * - R5
+     - A memory test started in mid-traffic corrupts the map and the tables
+     - major
+     - a start waits for the engine to be idle, the ports take no new block meanwhile, the map is cleared at the end
+     - ``mbist``
+   * - R6
+     - Portrait outline (0.71) against the required 1.4:1
+     - major
+     - landscape core, tables along the north edge, banks in the east
+     - floorplan check in CI
+   * - R7
+     - One feed point a bump reads 2.7% of drop at 1.6 W/mm2, over the 2.4% allowed
+     - major
+     - feed points on the M9 straps under each landing pad, grid sized from the first placement's power by band
+     - sign-off IR run (not yet run)
+   * - R8
+     - Unit estimates undercount the wrappers' input registers and the updater's storage
+     - minor
+     - corrected estimates; ``LANES`` set from the first synthesis
+     - first synthesis count in runs/
+   * - R9
+     - Ingesting block N+1 at the start of the search of N overwrites the buffer that the SAD check of N-1 still reads
+     - minor
+     - N+1 goes into the buffer that the SAD check of N-1 releases
+     - ``random`` (source beats offered early), ``workload``
+   * - S1
+     - The wait rule for a new CTU in a slot held back late blocks of the left CTU, and with mode decision holding ``vec_ready`` the intra loop locked up
+     - major
+     - a block waits only when its CTU differs from the slot's tag and a block still in the search or SAD check uses the old CTU
+     - ``ctu_late``
+   * - S2
+     - Each rail on its own 50 um bump array, offset by 25 um, gives twice the bumps that a 50 um pitch allows
+     - major
+     - one 50 um array with VDD and VSS in a checkerboard; IR fed from those positions only
+     - sign-off IR run (not yet run)
+   * - S3
+     - Skew between the ``clk`` and ``ctl_clk`` pins is unbounded, so a path across the domains can pass hold in the block and fail on the chip
+     - major
+     - at most 20 ps between the pins, stated for the integrator and added to the uncertainty of paths between the clocks
+     - ``signoff`` timing (sdc and slack checks)
+
+A correction without a fault: a pass reads 55 columns in 56 cycles, so a
+text search takes 116 cycles with one update inside it, within 128.

@@ -1,0 +1,409 @@
+tonatiuh-ibc specification
+==========================
+
+tonatiuh-ibc is the intra block copy search engine of one encoder slice.
+It takes 8x8 source blocks of 4:4:4 pixels and finds, for each block, the
+best vector into the reconstructed luma of the current and the left 64x64
+CTU. It returns the vector, the luma SAD of the reference block and the
+block class (text or graphics).
+
+The search has two stages, after the two-stage block matching method with
+integral projections (Two-Stage Block Matching Algorithm Using Integral
+Projections, sections II and III). A 1-D match of the eight row means and
+eight column means of the source block against those of every candidate
+narrows the search to four survivors. A full 64-pixel luma SAD on the four
+survivors then picks the winner.
+
+The block is implemented flat in ASAP7 at 1.06 GHz. The ports, handshakes
+and registers are specified in the interface specification
+(``interface.rst``). This document gives the function, the memories, the
+pipeline and its budgets, the clocking, resets and test, and the floorplan
+and power plan.
+
+Function
+--------
+
+Block order
+~~~~~~~~~~~
+
+A frame is a whole number of 64-pixel CTU columns wide and a whole number
+of 8-line block rows high. The source and reconstruction streams both
+carry blocks in coding order: CTUs in raster order, and the 64 blocks of a
+CTU in z-scan order. Block index ``b`` (0 to 63) inside a CTU gives the
+block column ``{b[4], b[2], b[0]}`` and the block row ``{b[5], b[3], b[1]}``.
+Blocks below the frame's last line are neither sent nor searched, so the
+last CTU row of a 3840 x 2160 frame holds only block rows 0 to 5 of each
+CTU (48 lines).
+
+Each stream tracks its own position from its start-of-frame flag. A frame
+starts at CTU row ``START_CTU_ROW`` (register ``FRAME_START``), column 0.
+After the frame's last block the position wraps to the frame start. Each
+stream also keeps a frame parity bit, which toggles at every frame start,
+whether marked by the flag or reached by wrapping. Both bits are 0 after a
+core reset.
+
+Source signature and class
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+For the luma ``Y(j, i)`` of source pixel column ``j`` and row ``i``
+(0 to 7), the signature is
+
+* row means ``r(i) = (sum over j of Y(j, i) + 4) >> 3``
+* column means ``c(j) = (sum over i of Y(j, i) + 4) >> 3``
+
+A block is a text block when it has at most eight distinct 24-bit colors
+(Y, Cb and Cr together), and a graphics block otherwise.
+
+Search window
+~~~~~~~~~~~~~
+
+``LANES`` is the number of lanes of the match array (8 to 14, 12 in this
+design). For a source block whose top-left pixel is at frame position
+``(X, Y)``, the candidates are the reference blocks whose top-left pixel is
+at ``(X + dx, Y + dy)``, with
+
+================  ==========================  ======================
+Block class       dx                          dy
+================  ==========================  ======================
+text              -48 to -1                   -(2 * LANES - 8) to +7
+graphics          -48 to -1                   -4 to +3
+================  ==========================  ======================
+
+At ``LANES`` = 12 a text block has 48 x 24 candidates (dy from -16 to +7)
+and a graphics block 48 x 8.
+
+A candidate is valid when all of the following hold:
+
+* its eight rows lie inside the source block's CTU row
+  (``64 * cy <= Y + dy`` and ``Y + dy + 7 <= 64 * cy + 63``, with
+  ``cy = Y / 64``),
+* its left column is inside the frame and not left of the left CTU
+  (``X + dx >= 0`` and ``X + dx >= 64 * (cx - 1)``, with ``cx = X / 64``),
+* every 8x8 block that it overlaps (one to four of them) is marked as
+  reconstructed in the search's copy of the reconstructed-block map (see
+  Visibility), in the current CTU or the left CTU of the same frame.
+
+Note that a candidate that overlaps the source block itself is never valid
+in ordinary operation, because that block is reconstructed only after its
+vector has been sent.
+
+Score and survivors
+~~~~~~~~~~~~~~~~~~~
+
+The row and column means of a candidate at ``(x, y)`` are those of its own
+64 reconstructed luma pixels, rounded as for the source. Its score is
+
+``score = sum over i of |r(i) - rc(i)| + sum over j of |c(j) - cc(j)|``
+
+which lies in 0 to 4080. Candidates are ordered by score, and equal scores
+by scan order: smaller ``dy`` first, then smaller ``dx``. The four first
+valid candidates in that order are the survivors. A search with fewer
+than four valid candidates has fewer survivors.
+
+SAD and winner
+~~~~~~~~~~~~~~
+
+The SAD of a survivor is the sum of the absolute differences of its 64 luma
+pixels against the source block's luma (0 to 16320). The winner is the
+survivor with the smallest SAD, and equal SADs go to the survivor that
+comes first in scan order. The result carries the winner's ``dx``, ``dy``
+and SAD, the block class and a found flag. With no valid candidate the
+found flag is 0 and ``dx``, ``dy`` and SAD are 0.
+
+The reference model ``model/tonatiuh_model.py`` computes these results
+bit-exactly from the frame's reconstructed luma and the set of visible
+blocks.
+
+Visibility
+~~~~~~~~~~
+
+A reconstructed block becomes searchable a fixed number of cycles after
+its last row is accepted at the reconstruction port. Every search takes a
+copy of the reconstructed-block map when it issues its first table read,
+and uses only that copy for all its passes. A block that becomes
+searchable later counts from the next search.
+
+Counted in clock edges at the ports, with the engine idle:
+
+* Let ``tR`` be the edge at which the last row of reconstructed block B is
+  accepted, and ``tS`` the edge at which the last beat of source block S
+  is accepted.
+* S sees B exactly when ``tS - tR >= 14`` (``V`` = 14).
+
+Internally, the updater writes B's table words and sets its map bit at
+edge ``tR + 18`` (``U`` = 18), and an idle engine issues the first table
+read of S, and takes its map copy, at edge ``tS + 5`` (``D`` = 5). The copy
+holds the map as it stood before that edge, so ``V = U - D + 1``. ``U`` is
+at most 24, as the requirements demand, and an assertion in the updater
+checks it.
+
+When the engine is busy, the search of S starts later, so more blocks can
+be seen. B is always seen when ``tS - tR >= 14``. B is never seen when its
+map bit is set at or after the edge at which S's vector is first presented
+(``vec_valid`` rising for S), because the copy is taken before that. Between
+the two, either outcome is allowed. Blocks become searchable in the order
+in which they were accepted, so the blocks seen by one search are always a
+leading part of the reconstruction stream.
+
+Memories
+--------
+
+Reconstructed luma
+~~~~~~~~~~~~~~~~~~
+
+Eight ``fakeram7_256x32`` banks (``L0`` to ``L7``) hold the reconstructed
+luma of two CTUs, 128 x 64 pixels. Frame position ``(fx, fy)`` has window
+position ``x = fx mod 128``, ``y = fy mod 64``, so CTU column ``cx`` uses
+slot ``cx mod 2``.
+
+=================  ==================================================================
+Item               Rule
+=================  ==================================================================
+column group       ``g = x / 4``
+bank               ``g mod 8``
+address            ``y * 4 + g / 8``
+byte in the word   ``x mod 4`` (bits ``8 * (x mod 4) + 7`` down to ``8 * (x mod 4)``)
+=================  ==================================================================
+
+An 8-pixel row segment touches at most three banks, and an aligned block
+row touches two.
+
+Signature tables
+~~~~~~~~~~~~~~~~
+
+``rm(x, y)`` is the rounded mean of window pixels ``x - 7`` to ``x`` of row
+``y``, and ``cm(x, y)`` the rounded mean of pixels ``y - 7`` to ``y`` of
+column ``x``, both rounded as ``(sum + 4) >> 3``. Columns wrap modulo 128
+and rows modulo 64. A candidate at ``(x, y)`` has row means
+``rm(x + 7, y + i)`` and column means ``cm(x + j, y + 7)``.
+
+Four ``fakeram_256x128`` macros hold the two tables. A word holds two
+columns by eight rows of one table:
+
+=================  ==============================================
+Item               Rule
+=================  ==============================================
+column pair        ``p = x / 2``
+row octet          ``o = y / 8``
+``rm`` macro       ``S0`` when ``(o + p) mod 2 = 0``, else ``S1``
+``cm`` macro       ``S2`` when ``(o + p) mod 2 = 0``, else ``S3``
+address            ``p * 4 + o / 2``
+byte in the word   ``8 * (x mod 2) + (y mod 8)``
+=================  ==============================================
+
+A reconstructed block completes exactly the aligned 8x8 tile of ``rm`` and
+of ``cm`` under it, so an update writes two words to each macro and never
+changes a word that another block's candidates read. A tile's values near
+its left and top edges use the seven columns to the left and the seven
+rows above the block. Where those lie outside the frame or above the CTU
+row, the values are whatever the banks hold, and no valid candidate reads
+them.
+
+All 12 macros are single-port with one cycle of read latency. The kit's
+simulation models OR a write into the old word, so the project simulates
+them with corrected models (``tb/models``).
+
+Reconstructed-block map
+~~~~~~~~~~~~~~~~~~~~~~~
+
+``recon_map`` holds, for each slot, a tag (valid, frame parity, CTU row,
+CTU column) and 64 bits, one for each block of the CTU, indexed
+``blk_y * 8 + blk_x``. The first row of a block whose CTU differs from its
+slot's tag retags the slot and clears its 64 bits. A bit is set when the
+block's update completes. The map is cleared when a memory test ends.
+
+Pipeline and budgets
+--------------------
+
+Steps of one block
+~~~~~~~~~~~~~~~~~~
+
+===================  ============================================  ===============================
+Step                 Cycles (text, 12 lanes)                       Resource
+===================  ============================================  ===============================
+source ingest        16 beats                                      source port, palette, signature
+search               2 passes of 56 read cycles, plus 2 a update   signature tables
+best-four merge      4, overlapped with the next search            lane registers
+SAD check            32 row reads, plus bank stalls                luma banks
+vector out           1                                             vector port
+===================  ============================================  ===============================
+
+Ingest of block N+1, the search of block N and the SAD check of block N-1
+overlap. Two source luma buffers hold a block from ingest to the end of its
+SAD check, so block N+1 is ingested into the buffer that the SAD check of
+block N-1 releases, about 45 cycles into the search of block N.
+
+Search
+~~~~~~
+
+The lanes sit at one column and at consecutive rows. Lane ``k`` scores the
+candidate at ``(x, y0 + k)``. A pass sweeps 55 table columns, ``X - 48`` to
+``X + 6``, the first seven only filling the lanes' column-mean windows. A
+column pair of ``rm`` for ``LANES + 7`` rows spans at most four row octets,
+two in each of ``S0`` and ``S1``, and likewise for ``cm``. Each macro is
+therefore read at most once a cycle, and a pass takes 56 read cycles.
+
+===============  ===============  ============================================
+Block class      Passes           Rows ``y0`` (relative to Y)
+===============  ===============  ============================================
+text             2, all lanes     ``-(2 * LANES - 8)``, then ``-(LANES - 8)``
+graphics         1, lanes 0 to 7  ``-4``
+===============  ===============  ============================================
+
+Lanes that a pass does not use are cleared when the pass starts and masked
+from the merge.
+
+Block period
+~~~~~~~~~~~~
+
+The search sets the block period. Searches issue reads back to back, with
+at most 2 cycles between the last read of one search and the first read of
+the next. A text search therefore takes
+
+``112 + 2 + 2 * u`` cycles
+
+where ``u`` is the number of updates whose table writes fall inside it.
+With one reconstructed block for each source block, which is the
+sustained case, ``u`` is 1 on average and the period is 116 cycles, within
+the budget of 128 (one block per 128 cycles is 530 Mpixel/s at 1.06 GHz).
+Six more updates can fall inside one search before that search alone takes
+longer than 128 cycles. The workload run measures the period
+(``FIGURE cycles_per_block``).
+
+The ingest of a block needs 16 cycles and the SAD check at most
+``32 + 2 * 8 + 8`` cycles with a full reconstruction burst against it,
+so neither sets the period.
+
+Reconstruction and update
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Reconstructed rows are written to the luma banks as they are accepted,
+with priority over every other bank access. After a block's last row, the
+updater reads the seven columns to the left of the block (banks of column
+groups ``g - 2`` and ``g - 1``) and the seven rows above it (banks of
+groups ``g`` and ``g + 1``) in eight cycles, four banks at a time. Those
+neighbours were written before the block arrived, because left and upper
+neighbours come earlier in z-scan order and rows are written when
+accepted. It then forms the tile's 64 row means and 64 column means,
+writes two words to each table macro and sets the map bit at edge
+``tR + 18``.
+
+Table writes have priority over search reads, which stall for the two
+write cycles. Updater reads have priority over SAD reads.
+
+While the updater reads its neighbours, no further row is written to the
+banks, so the next block's rows wait in the port's skid buffer and
+``rec_ready`` falls when it is full. A burst of blocks is therefore
+accepted at 8 rows in 16 cycles. The first row of a block that retags a
+slot also waits while any block in the search or the SAD check still uses
+that slot's old CTU (see the interface specification), and while the
+updater is busy.
+
+Resets
+~~~~~~
+
+``rst_n`` resets the core domain, ``ctl_rst_n`` the control domain. Both
+are active low, synchronous to their own clock, and registered at the
+port.
+
+A reset of the core domain alone clears the engine: both streams' positions
+and parities, all buffers, the map, the vector output and the memory-test
+state. The registers keep their values. The engine samples the frame
+registers again at the next frame start of each stream.
+
+A reset of the control domain alone clears the registers and the AXI4-Lite
+slave. The engine keeps running with the frame configuration that each
+stream sampled at its last frame start.
+
+No port accepts a transfer while the logic behind it is in reset, and
+every clock gate's enable is ORed with its domain's reset, so gated
+registers see the reset too.
+
+Clocks
+------
+
+========  ===========  ===========  =========================================
+Clock     Port         Period       Source
+========  ===========  ===========  =========================================
+core_clk  ``clk``      943 ps       slice clock
+ctl_clk   ``ctl_clk``  1886 ps      ``clk`` divided by two outside the block
+========  ===========  ===========  =========================================
+
+The two clocks are synchronous, with rising ``ctl_clk`` edges aligned to
+every other ``clk`` rising edge, and every path between them is timed.
+There are no synchronizers and no clock groups. The integrator must keep
+the skew between the ``clk`` and ``ctl_clk`` pins within 20 ps. The
+constraints add those 20 ps to the setup and hold uncertainty of the paths
+between the two clocks, so a register path across the domains keeps its
+margin when the pins arrive apart.
+
+Both trees are built from their own pins and balanced against each other.
+The SRAM clock pins join the register tree after it is built. Clock gates
+(the kit's ICG, test enable from ``scan_en``) switch each lane, the SAD
+check, the palette classifier and the memory-test controller.
+
+Test
+----
+
+Every flop becomes a scan flop, so every reset in the RTL is synchronous.
+There are 16 chains, stitched by placement: 15 on ``core_clk`` and chain 15
+on ``ctl_clk``. ``scan_out`` is driven low until the chains are stitched.
+
+``test_mode`` selects the macros' test bypass. With ``test_mode`` at 1 the
+macros are neither enabled nor written, and each wrapper returns its
+registered write data as read data, so scan capture sees no unknown value
+from a macro.
+
+The memory test runs March C- on all 12 macros in parallel at the core
+clock: ``w0``, up ``(r0, w1)``, up ``(r1, w0)``, down ``(r0, w1)``, down
+``(r1, w0)``, ``r0``, with all-0 and all-1 words. It is started by the
+``mbist_start`` pin or the ``MBIST_CTRL`` register. A start waits until the
+engine is idle, and the ports accept no new block from the start request
+until the test ends. The test takes ``10 * 256`` macro accesses plus a few
+cycles. When it ends, the map is cleared because the macros then hold test
+patterns, ``mbist_done`` rises and ``mbist_fail`` gives the result. The
+per-macro result is in register ``MBIST_RESULT``.
+
+Floorplan
+---------
+
+The core is landscape, 1.4 wide to 1 high, sized for 53% utilization from
+the first synthesis. The macros are not rotated, because their M4 power
+stripes and their pins, all on the west edge, follow the M4 direction.
+Mirrored (MY) macros face their unmirrored neighbours across a channel.
+
+From west to east:
+
+1. West band. Source and vector pins, ``src_ingress``, ``palette``,
+   ``sig_gen`` and ``vec_egress``.
+2. Signature tables along the north edge, as two facing pairs: ``S0`` (MY)
+   and ``S1`` with the ``rm`` read channel between them, then ``S2`` (MY)
+   and ``S3`` with the ``cm`` read channel.
+3. Match array under the tables, the lanes in a row.
+4. Luma banks east of the tables, two rows of four as facing pairs, with
+   ``luma_arb`` and the wrappers' registers in their channels, and
+   ``sad_check`` between them and the match array.
+5. East band. Reconstruction pins, ``rec_ingress``, ``sig_update`` and
+   ``recon_map``.
+
+``axil_regs`` and ``mbist`` are in the south band with the AXI4-Lite pins.
+Clock, reset and test pins are on the north edge between the macro pairs.
+Signals route on M1 to M7, and M8 and M9 carry power only.
+
+Power
+-----
+
+The grid has M1 and M2 rails, M5 and M6 straps, thin M7 straps and wide M8
+and M9 straps. M5 straps over the macros reach their M4 stripes.
+
+Supply enters from one array of bumps at a 50 um pitch over the block,
+with VDD and VSS alternating in a checkerboard. Each rail therefore has
+one bump per 5,000 um2, and the nearest bump of the same rail is 71 um
+away along the diagonal. The IR analysis feeds each rail only at the M9
+strap points under its own bumps' landing pads. The pad size is a package
+assumption, stated in the integration notes.
+
+Static drop must stay within 3% of 0.63 V at 1.25 times the power-virus
+power. Static drop is linear in load current, so the limit at the power
+itself is 2.4%. Macro power is taken as 1.5 mW for each ``256x128`` and
+0.6 mW for each ``256x32`` at full access.
