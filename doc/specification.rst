@@ -36,11 +36,13 @@ last CTU row of a 3840 x 2160 frame holds only block rows 0 to 5 of each
 CTU (48 lines).
 
 Each stream tracks its own position from its start-of-frame flag. A frame
-starts at CTU row ``START_CTU_ROW`` (register ``FRAME_START``), column 0.
-After the frame's last block the position wraps to the frame start. Each
-stream also keeps a frame parity bit, which toggles at every frame start,
-whether marked by the flag or reached by wrapping. Both bits are 0 after a
-core reset.
+starts at CTU row ``START_CTU_ROW`` (register ``FRAME_START``), column 0,
+and the stream samples the frame registers there. A block starts a frame
+when it carries the flag, when it follows the last block of a frame, or
+when it is the stream's first block after a core reset. Each stream keeps
+a frame parity bit, which is 0 after a core reset and toggles once at every
+frame start, so a flagged block that follows a frame's last block starts
+one frame, not two.
 
 Source signature and class
 ~~~~~~~~~~~~~~~~~~~~~~~~~~

@@ -1,0 +1,72 @@
+Integration notes
+=================
+
+This note is for the chip team that places ``tonatiuh_ibc`` in an encoder
+slice. The function and the ports are in the specification and the
+interface specification.
+
+Clocks
+------
+
+Drive ``clk`` with the slice clock (943 ps) and ``ctl_clk`` with the same
+clock divided by two, rising edges aligned with every other ``clk`` rising
+edge. The block times every path between the two clocks as synchronous,
+so you must keep the skew between the two pins within 20 ps at every
+corner. The block's constraints already count those 20 ps in the
+uncertainty of the paths between the clocks. Check the skew in chip-level
+timing with a path from a ``clk`` register next to the pins to a
+``ctl_clk`` register next to the pins, or with the two pins' arrival
+times.
+
+Resets
+------
+
+Both resets are synchronous and active low. Hold each one for at least
+four cycles of its own clock. The two domains can be reset apart. No port
+accepts a transfer until its domain's reset has ended.
+
+Port timing
+-----------
+
+==================  ==========  =========================================
+Interface           Edge        Budget outside the block
+==================  ==========  =========================================
+reconstruction      east        610 ps in and out, ``clk``
+source              west        420 ps in and out, ``clk``
+vector              west        380 ps in and out, ``clk``
+AXI4-Lite           south       943 ps in and out, ``ctl_clk``
+clock, reset, test  north       half the period of their clock
+==================  ==========  =========================================
+
+The budgets count from the mean clock arrival at the block's registers.
+``vec_ready``, ``s_axil_bready`` and ``s_axil_rready`` pass through one gate
+to their output register, so they leave 535 ps and 915 ps inside the
+block.
+
+Power and package
+-----------------
+
+The block is fed from one array of C4 bumps at a 50 um pitch over it, with
+VDD and VSS alternating in a checkerboard. The IR analysis assumes a
+square landing pad of 16 um on M9 under each bump, and feeds each rail at
+the M9 strap points that lie under its own pads. If your package has a
+smaller pad or another pitch, the drop figures in ``runs/`` no longer
+hold. The static drop limit inside the block is 3% of 0.63 V at 1.25
+times the power-virus power. Any drop in the package and the chip grid
+above M9 is on top of it.
+
+Memory test
+-----------
+
+Pulse ``mbist_start`` or write ``MBIST_CTRL.START`` while the slice is
+quiet. The block waits for its own pipeline to drain, holds its input
+ports, runs March C- on its 12 macros and then raises ``mbist_done``. The
+search restarts with an empty reconstructed-block map, so resend the
+reconstruction of the current CTU if you need it searched.
+
+Hand-off views
+--------------
+
+``make handoff`` is to build the GDS, LEF, Liberty, netlist, SPEF and SDC
+under ``build/tonatiuh_ibc/handoff``. The routing and hand-off stages are
+not yet written, so no view has been built yet.

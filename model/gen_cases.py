@@ -1,0 +1,287 @@
+#!/usr/bin/env python3
+# tonatiuh-ibc test case generator
+
+import random
+import sys
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+from tonatiuh_model import Frame, Stream, TonatiuhModel, beats_from_pixels, rows_from_luma  # noqa: E402
+
+CASE_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
+LANES = 12
+TEXT_DY = range(-(2 * LANES - 8), 8)
+GRAPHICS_DY = range(-4, 4)
+
+
+def frame_size(width_ctus, height_blocks):
+    return height_blocks << 16 | width_ctus
+
+
+def random_color(rng):
+    return [rng.randrange(256) for channel in range(3)]
+
+
+class Painter:
+    """Source frame painted block by block in coding order."""
+
+    def __init__(self, rng, registers, blocks):
+        self.rng = rng
+        self.width = 64 * registers.width_ctus
+        stream = Stream()
+        self.positions = [stream.take(n == 0, registers) for n in range(blocks)]
+        self.rows = {}
+        self.painted = set()
+
+    def canvas(self, position):
+        key = (position.parity, position.ctu_y)
+        if key not in self.rows:
+            self.rows[key] = np.zeros((64, self.width, 3), dtype=np.int64)
+        return self.rows[key]
+
+    def region(self, position, x, y):
+        top = 64 * position.ctu_y
+        return self.canvas(position)[y - top:y - top + 8, x:x + 8]
+
+    def paint(self, position, pixels):
+        self.region(position, position.x, position.y)[:] = pixels
+        self.painted.add((position.parity, position.x // 8, position.y // 8))
+
+    def copy(self, position, dy_range):
+        """Pixels of a random painted region that the block may point to, or None."""
+        top = 64 * position.ctu_y
+        for attempt in range(40):
+            dx = self.rng.randrange(-48, 0)
+            dy = self.rng.choice(dy_range)
+            x, y = position.x + dx, position.y + dy
+            if x < 0 or x < 64 * (position.ctu_x - 1) or y < top or y + 7 > top + 63:
+                continue
+            columns = (x // 8, (x + 7) // 8)
+            rows = (y // 8, (y + 7) // 8)
+            if all((position.parity, column, row) in self.painted for column in columns for row in rows):
+                return self.region(position, x, y).copy()
+        return None
+
+
+# Block makers
+
+def palette_block(rng, palette, colors):
+    chosen = rng.sample(palette, colors)
+    return np.array([[rng.choice(chosen) for column in range(8)] for row in range(8)])
+
+
+def full_color_block(rng):
+    base = rng.randrange(40, 200)
+    slope_x, slope_y = rng.randrange(-6, 7), rng.randrange(-6, 7)
+    pixels = np.zeros((8, 8, 3), dtype=np.int64)
+    for row in range(8):
+        for column in range(8):
+            luma = base + slope_x * column + slope_y * row + rng.randrange(-12, 13)
+            pixels[row, column] = [min(255, max(0, luma)), rng.randrange(256), rng.randrange(256)]
+    return pixels
+
+
+def exact_colors_block(rng, count):
+    """Block with exactly count distinct colors."""
+    colors = []
+    while len(colors) < count:
+        color = random_color(rng)
+        if color not in colors:
+            colors.append(color)
+    cells = colors + [rng.choice(colors) for cell in range(64 - count)]
+    rng.shuffle(cells)
+    return np.array(cells).reshape(8, 8, 3)
+
+
+def perturb(rng, pixels, palette=None):
+    """Change a few pixels to another palette color, or their luma by a few levels."""
+    pixels = pixels.copy()
+    for change in range(rng.randrange(1, 5)):
+        row, column = rng.randrange(8), rng.randrange(8)
+        if palette:
+            pixels[row, column] = rng.choice(palette)
+        else:
+            pixels[row, column, 0] = min(255, max(0, pixels[row, column, 0] + rng.choice([-3, -2, -1, 1, 2, 3])))
+    return pixels
+
+
+def pick(rng, weights):
+    return rng.choices(list(weights), weights=list(weights.values()))[0]
+
+
+def text_maker(rng):
+    palette = [random_color(rng) for color in range(7)]
+
+    # Give two colors the same luma so that only chroma separates them
+    palette.append([palette[0][0], palette[0][1] ^ 0x40, palette[0][2]])
+    glyphs = [palette_block(rng, palette, rng.randrange(2, 4)) for glyph in range(6)]
+
+    def make(painter, position):
+        kind = pick(rng, {"copy": 35, "near": 25, "glyph": 20, "noise": 20})
+        if kind in ("copy", "near"):
+            pixels = painter.copy(position, TEXT_DY)
+            if pixels is not None:
+                return perturb(rng, pixels, palette) if kind == "near" else pixels
+        if kind == "glyph":
+            return rng.choice(glyphs)
+        return palette_block(rng, palette, 8)
+    return make
+
+
+def graphics_maker(rng):
+    def make(painter, position):
+        kind = pick(rng, {"copy": 35, "near": 25, "photo": 30, "nine": 6, "eight": 4})
+        if kind in ("copy", "near"):
+            pixels = painter.copy(position, GRAPHICS_DY)
+            if pixels is not None:
+                return perturb(rng, pixels) if kind == "near" else pixels
+        if kind == "nine":
+            return exact_colors_block(rng, 9)
+        if kind == "eight":
+            return exact_colors_block(rng, 8)
+        return full_color_block(rng)
+    return make
+
+
+def tie_maker(rng):
+    gray = [[level, 128, 128] for level in (126, 127, 128, 129, 130, 60, 200)]
+    lines = [[level, 90, 160] for level in (30, 220)]
+
+    def pattern(kind, x, y):
+        row, column = np.indices((8, 8))
+        row += y
+        column += x
+        if kind == "vertical":
+            index = (column // 2) % 2
+        elif kind == "horizontal":
+            index = (row // 4) % 2
+        elif kind == "checker":
+            index = (row + column) % 2
+        elif kind == "diagonal":
+            index = ((row + column) % 8 == 0).astype(int)
+        elif kind == "dither":
+            return np.array(gray)[4 * ((row + column + rng.randrange(2)) % 2)]
+        else:
+            luma = 40 * (column % 4) + 10 * (row % 4) + 20
+            return np.stack([luma, np.full_like(luma, 100), np.full_like(luma, 150)], axis=-1)
+        return np.array(lines)[index]
+
+    def make(painter, position):
+        kind = pick(rng, {"flat": 45, "dither": 15, "vertical": 8, "horizontal": 8, "checker": 8, "diagonal": 8,
+                          "tiles": 8})
+        if kind == "flat":
+            return np.array([[rng.choice(gray)] * 8] * 8)
+        return pattern(kind, position.x, position.y)
+    return make
+
+
+def mixed_maker(rng):
+    text = text_maker(rng)
+    graphics = graphics_maker(rng)
+    return lambda painter, position: text(painter, position) if rng.random() < 0.5 else graphics(painter, position)
+
+
+def lagging_schedule(rng, blocks):
+    schedule = []
+    for n in range(blocks):
+        visible = max(0, n - rng.choice([0, 0, 0, 1, 2, 3]))
+        schedule.append(max(visible, schedule[-1]) if schedule else visible)
+    return schedule
+
+
+CASE_LIST = [
+    # name, seed, FRAME_SIZE, FRAME_START, blocks, block maker, lossy share, lagging schedule
+    ("directed_text", 1, frame_size(2, 8), 0, 144, text_maker, 0.0, False),
+    ("directed_graphics", 2, frame_size(2, 8), 0, 144, graphics_maker, 0.3, True),
+    ("ties", 3, frame_size(2, 8), 0, 128, tie_maker, 0.0, False),
+    ("frame_edge_4k", 4, frame_size(60, 270), 33, 96, mixed_maker, 0.2, False),
+]
+
+
+def build(seed, size, start, blocks, maker, lossy, lagging):
+    rng = random.Random(seed)
+    registers = Frame.from_registers(size, start)
+    painter = Painter(rng, registers, blocks)
+    make = maker(rng)
+    sources = []
+    recons = []
+    for position in painter.positions:
+        pixels = np.asarray(make(painter, position), dtype=np.int64)
+        painter.paint(position, pixels)
+        sources.append(pixels)
+
+        # Add coding noise to some reconstructed blocks
+        luma = pixels[:, :, 0].copy()
+        if rng.random() < lossy:
+            noise = np.array([[rng.randrange(-2, 3) for column in range(8)] for row in range(8)])
+            luma = np.clip(luma + noise, 0, 255)
+        recons.append(luma)
+    schedule = lagging_schedule(rng, blocks) if lagging else list(range(blocks))
+    return sources, recons, schedule
+
+
+def expect(size, start, sources, recons, schedule):
+    model = TonatiuhModel(lanes=LANES, frame_size=size, frame_start=start)
+    for n, luma in enumerate(recons):
+        model.reconstruct(luma, sof=n == 0)
+    return [model.evaluate(pixels, visible, sof=n == 0) for n, (pixels, visible) in enumerate(zip(sources, schedule))]
+
+
+def write(name, suffix, seed, lines, check):
+    header = f"// generated by model/gen_cases.py from seed {seed}; do not edit\n"
+    text = header + "".join(line + "\n" for line in lines)
+    path = CASE_DIR / f"{name}.{suffix}.hex"
+    if not check:
+        path.write_text(text)
+        return True
+    if path.exists() and path.read_text() == text:
+        return True
+    print(f"{path.relative_to(CASE_DIR.parent.parent)}: differs from what the generator writes")
+    return False
+
+
+def report(name, results):
+    labels = ["text", "found", "exact", "score ties at the cut", "SAD ties", "SAD ties against score order"]
+    counts = dict.fromkeys(labels, 0)
+    for result in results:
+        counts["text"] += result.text
+        if not result.survivors:
+            continue
+        tied = [candidate for candidate in result.survivors if candidate.sad == result.winner.sad]
+        counts["found"] += 1
+        counts["exact"] += result.winner.sad == 0
+        ranking = result.ranking
+        counts["score ties at the cut"] += len(ranking) > 4 and ranking[3].score == ranking[4].score
+        counts["SAD ties"] += len(tied) > 1
+        counts["SAD ties against score order"] += tied[0] != result.winner
+    print(f"{name}: {len(results)} blocks, " + ", ".join(f"{count} {label}" for label, count in counts.items()))
+
+
+def main():
+    check = "--check" in sys.argv[1:]
+    CASE_DIR.mkdir(parents=True, exist_ok=True)
+    same = True
+    for name, seed, size, start, blocks, maker, lossy, lagging in CASE_LIST:
+        sources, recons, schedule = build(seed, size, start, blocks, maker, lossy, lagging)
+        results = expect(size, start, sources, recons, schedule)
+
+        # Write or compare the five files of the case
+        files = [
+            ("cfg", [f"{value:08x}" for value in (size, start, len(sources), len(recons))]),
+            ("src", [f"{beat:024x}" for pixels in sources for beat in beats_from_pixels(pixels)]),
+            ("rec", [f"{row:016x}" for luma in recons for row in rows_from_luma(luma)]),
+            ("sched", [f"{visible:08x}" for visible in schedule]),
+            ("exp", [f"{result.word:08x}" for result in results]),
+        ]
+        for suffix, lines in files:
+            same = write(name, suffix, seed, lines, check) and same
+        report(name, results)
+    if check:
+        print("cases: " + ("all files match the generator" if same else "FAIL, regenerate with python3 model/gen_cases.py"))
+    return 0 if same else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
