@@ -17,9 +17,13 @@ registered at the boundary, except the ready inputs of the output channels
 (``vec_ready``, ``s_axil_bready``, ``s_axil_rready``), each of which reaches
 its output register's load enable through one gate.
 
-Edges are counted on the clock of the port. "The first cycle after a
-reset" is the cycle that follows the first rising edge at which the reset
-input is sampled inactive.
+Edges are counted on the clock of the port. Each reset input is
+registered at the port, so a reset acts inside the block from the second
+rising edge after the input is first sampled active, until the second
+rising edge after it is first sampled inactive. "During a reset" means
+while it acts inside the block, and "the first cycle after a reset" is
+the cycle that follows its end. A transfer made in the two cycles before a
+reset acts is lost with the rest of the domain's state.
 
 Ports
 -----
@@ -118,10 +122,12 @@ stream.
 * while the skid buffer of two rows is full, which happens while the
   updater reads the previous block's neighbours (a burst is accepted at 8
   rows in 16 cycles),
-* before the first row of a block that would retag its CTU slot, while the
-  previous block's update is still running, or while any source block
-  between the signature step and the end of its SAD check has that slot's
-  old CTU as its current or left CTU,
+* when the skid buffer is full because the first row of a block that
+  retags its CTU slot waits there. That row waits while the previous
+  block's update is still running, and while any source block between the
+  signature step and the end of its SAD check has the slot's old CTU as
+  its current or left CTU. The block's CTU is known only from its first
+  row, so up to two rows are accepted before ``rec_ready`` falls,
 * from a memory-test request until the test ends, at every block
   boundary.
 
@@ -180,7 +186,12 @@ Address  Register          Access  Reset       Fields
 The reset value of ``FRAME_SIZE`` is a 3840 x 2160 frame: 60 CTUs and 270
 block rows. Each stream samples ``FRAME_SIZE`` and ``FRAME_START`` at its
 own frame start, so a change takes effect at the next frame. Values
-outside the stated ranges give undefined block positions.
+outside the stated ranges give undefined block positions. The map's slot
+tags carry only the frame parity, so a tag that no block replaces for two
+frame starts can match again. That cannot happen while every frame is at
+least two CTUs wide and both streams carry every frame. Reset the core
+domain between the last block of one geometry and the first block of the
+next when you change ``FRAME_SIZE`` or ``FRAME_START``.
 
 The read-only registers show the core domain's state and read their reset
 value during a core reset.
