@@ -92,15 +92,15 @@ Vector port
 
 One result leaves for every source block, in source order.
 
-========  ==================================================================
+========  ================================================================
 Bits      Field
-========  ==================================================================
+========  ================================================================
 7 to 0    ``dx``, two's complement, -48 to -1 (0 when not found)
-15 to 8   ``dy``, two's complement, -16 to +7 at 12 lanes (0 when not found)
+15 to 8   ``dy``, two's complement, -8 to +7 at 8 lanes (0 when not found)
 29 to 16  SAD, 0 to 16320
 30        class, 1 for text, 0 for graphics
 31        found, 1 when the block had at least one valid candidate
-========  ==================================================================
+========  ================================================================
 
 Each result transfers exactly once, whether ``vec_ready`` is held at 1,
 toggled every cycle or held at 0 for a long time. ``vec_valid`` is 0 during

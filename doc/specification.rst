@@ -59,20 +59,21 @@ A block is a text block when it has at most eight distinct 24-bit colors
 Search window
 ~~~~~~~~~~~~~
 
-``LANES`` is the number of lanes of the match array (8 to 14, 12 in this
+``LANES`` is the number of lanes of the match array (8 to 14, 8 in this
 design). For a source block whose top-left pixel is at frame position
 ``(X, Y)``, the candidates are the reference blocks whose top-left pixel is
 at ``(X + dx, Y + dy)``, with
 
-================  ==========================  ======================
-Block class       dx                          dy
-================  ==========================  ======================
-text              -48 to -1                   -(2 * LANES - 8) to +7
-graphics          -48 to -1                   -4 to +3
-================  ==========================  ======================
+===========  =========  ======================
+Block class  dx         dy
+===========  =========  ======================
+text         -48 to -1  -(2 * LANES - 8) to +7
+graphics     -48 to -1  -4 to +3
+===========  =========  ======================
 
-At ``LANES`` = 12 a text block has 48 x 24 candidates (dy from -16 to +7)
-and a graphics block 48 x 8.
+At ``LANES`` = 8 a text block has 48 x 16 candidates (dy from -8 to +7)
+and a graphics block 48 x 8. The lane count was set from the first
+synthesis, as the plan's sizing rule asks (see ``runs/``).
 
 A candidate is valid when all of the following hold:
 
@@ -158,14 +159,14 @@ luma of two CTUs, 128 x 64 pixels. Frame position ``(fx, fy)`` has window
 position ``x = fx mod 128``, ``y = fy mod 64``, so CTU column ``cx`` uses
 slot ``cx mod 2``.
 
-=================  ==================================================================
-Item               Rule
-=================  ==================================================================
-column group       ``g = x / 4``
-bank               ``g mod 8``
-address            ``y * 4 + g / 8``
-byte in the word   ``x mod 4`` (bits ``8 * (x mod 4) + 7`` down to ``8 * (x mod 4)``)
-=================  ==================================================================
+================  ==================================================================
+Item              Rule
+================  ==================================================================
+column group      ``g = x / 4``
+bank              ``g mod 8``
+address           ``y * 4 + g / 8``
+byte in the word  ``x mod 4`` (bits ``8 * (x mod 4) + 7`` down to ``8 * (x mod 4)``)
+================  ==================================================================
 
 An 8-pixel row segment touches at most three banks, and an aligned block
 row touches two.
@@ -182,16 +183,16 @@ and rows modulo 64. A candidate at ``(x, y)`` has row means
 Four ``fakeram_256x128`` macros hold the two tables. A word holds two
 columns by eight rows of one table:
 
-=================  ==============================================
-Item               Rule
-=================  ==============================================
-column pair        ``p = x / 2``
-row octet          ``o = y / 8``
-``rm`` macro       ``S0`` when ``(o + p) mod 2 = 0``, else ``S1``
-``cm`` macro       ``S2`` when ``(o + p) mod 2 = 0``, else ``S3``
-address            ``p * 4 + o / 2``
-byte in the word   ``8 * (x mod 2) + (y mod 8)``
-=================  ==============================================
+================  ==============================================
+Item              Rule
+================  ==============================================
+column pair       ``p = x / 2``
+row octet         ``o = y / 8``
+``rm`` macro      ``S0`` when ``(o + p) mod 2 = 0``, else ``S1``
+``cm`` macro      ``S2`` when ``(o + p) mod 2 = 0``, else ``S3``
+address           ``p * 4 + o / 2``
+byte in the word  ``8 * (x mod 2) + (y mod 8)``
+================  ==============================================
 
 A reconstructed block completes exactly the aligned 8x8 tile of ``rm`` and
 of ``cm`` under it, so an update writes two words to each macro and never
@@ -220,15 +221,15 @@ Pipeline and budgets
 Steps of one block
 ~~~~~~~~~~~~~~~~~~
 
-===================  ============================================  ===============================
-Step                 Cycles (text, 12 lanes)                       Resource
-===================  ============================================  ===============================
-source ingest        16 beats                                      source port, palette, signature
-search               2 passes of 56 read cycles, plus 2 a update   signature tables
-best-four merge      4, overlapped with the next search            lane registers
-SAD check            32 row reads, plus bank stalls                luma banks
-vector out           1                                             vector port
-===================  ============================================  ===============================
+===============  ===========================================  ===============================
+Step             Cycles (text, 8 lanes)                       Resource
+===============  ===========================================  ===============================
+source ingest    16 beats                                     source port, palette, signature
+search           2 passes of 56 read cycles, plus 2 a update  signature tables
+best-four merge  4, overlapped with the next search           lane registers
+SAD check        32 row reads, plus bank stalls               luma banks
+vector out       1                                            vector port
+===============  ===========================================  ===============================
 
 Ingest of block N+1, the search of block N and the SAD check of block N-1
 overlap. Two source luma buffers hold a block from ingest to the end of its
@@ -245,12 +246,12 @@ column pair of ``rm`` for ``LANES + 7`` rows spans at most four row octets,
 two in each of ``S0`` and ``S1``, and likewise for ``cm``. Each macro is
 therefore read at most once a cycle, and a pass takes 56 read cycles.
 
-===============  ===============  ============================================
-Block class      Passes           Rows ``y0`` (relative to Y)
-===============  ===============  ============================================
-text             2, all lanes     ``-(2 * LANES - 8)``, then ``-(LANES - 8)``
-graphics         1, lanes 0 to 7  ``-4``
-===============  ===============  ============================================
+===========  ===============  ===========================================
+Block class  Passes           Rows ``y0`` (relative to Y)
+===========  ===============  ===========================================
+text         2, all lanes     ``-(2 * LANES - 8)``, then ``-(LANES - 8)``
+graphics     1, lanes 0 to 7  ``-4``
+===========  ===============  ===========================================
 
 Lanes that a pass does not use are cleared when the pass starts and masked
 from the merge.
@@ -324,12 +325,12 @@ registers see the reset too.
 Clocks
 ------
 
-========  ===========  ===========  =========================================
-Clock     Port         Period       Source
-========  ===========  ===========  =========================================
-core_clk  ``clk``      943 ps       slice clock
-ctl_clk   ``ctl_clk``  1886 ps      ``clk`` divided by two outside the block
-========  ===========  ===========  =========================================
+========  ===========  =======  ========================================
+Clock     Port         Period   Source
+========  ===========  =======  ========================================
+core_clk  ``clk``      943 ps   slice clock
+ctl_clk   ``ctl_clk``  1886 ps  ``clk`` divided by two outside the block
+========  ===========  =======  ========================================
 
 The two clocks are synchronous, with rising ``ctl_clk`` edges aligned to
 every other ``clk`` rising edge, and every path between them is timed.

@@ -11,7 +11,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from tonatiuh_model import Frame, Stream, TonatiuhModel, beats_from_pixels, rows_from_luma  # noqa: E402
 
 CASE_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
-LANES = 12
+LANES = 8
 TEXT_DY = range(-(2 * LANES - 8), 8)
 GRAPHICS_DY = range(-4, 4)
 

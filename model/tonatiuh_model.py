@@ -153,7 +153,7 @@ class Result:
 
 
 class TonatiuhModel:
-    def __init__(self, lanes=12, frame_size=FRAME_SIZE_RESET, frame_start=0):
+    def __init__(self, lanes=8, frame_size=FRAME_SIZE_RESET, frame_start=0):
         self.lanes = lanes
         self.configure(frame_size, frame_start)
         self.source_stream = Stream()

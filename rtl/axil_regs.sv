@@ -2,7 +2,7 @@
 module axil_regs
   import tonatiuh_pkg::*;
 #(
-  parameter int LANES = 12
+  parameter int LANES = 8
 ) (
   input  logic        ctl_clk,
   input  logic        ctl_rst,

@@ -1,6 +1,6 @@
 // Best-four merge
 module best_merge #(
-  parameter int LANES = 12
+  parameter int LANES = 8
 ) (
   input  logic                 clk,
   input  logic                 rst,
@@ -45,8 +45,7 @@ module best_merge #(
   logic             winner_pass;
   logic [5:0]       winner_dx;
   logic             found [4];
-  logic [3:0]       lane_q [4];
-  logic             pass_q [4];
+  logic [7:0]       dy_q [4];
   logic [5:0]       dx_q [4];
 
   // Order heads by score, then pass, then lane, and put empty heads last.
@@ -146,17 +145,18 @@ module best_merge #(
     end
     if (merging) begin
       found[round] <= winner_valid;
-      lane_q[round] <= winner_lane;
-      pass_q[round] <= winner_pass;
+      dy_q[round] <= 8'(winner_lane) + row_offset(text_q, winner_pass);
       dx_q[round] <= winner_dx;
     end
   end
 
-  // Turn lane, pass and column into offsets
+  // Turn the column into an offset
+  // The row offset is fixed while merging, because the next search can end,
+  // and set text_q, while these survivors still wait for sad_check.
   always_comb begin
     for (int r = 0; r < 4; r++) begin
       survivor_found[r] = found[r];
-      survivor_dy[8 * r +: 8] = 8'(lane_q[r]) + row_offset(text_q, pass_q[r]);
+      survivor_dy[8 * r +: 8] = dy_q[r];
       survivor_dx[8 * r +: 8] = 8'(dx_q[r]) - 8'd48;
     end
   end

@@ -1,6 +1,6 @@
 // Match array
 module match_array #(
-  parameter int LANES = 12
+  parameter int LANES = 8
 ) (
   input  logic                     clk,
   input  logic                     rst,

@@ -2,7 +2,7 @@
 module search_ctl
   import tonatiuh_pkg::*;
 #(
-  parameter int LANES = 12
+  parameter int LANES = 8
 ) (
   input  logic                     clk,
   input  logic                     rst,

@@ -81,9 +81,19 @@ module sig_gen
   // Store the beat's luma
   logic [63:0] buffer [2][8];
 
+  // Write each half row by constant index, because Yosys reads a variable
+  // part-select into an unpacked array differently from simulators.
   always_ff @(posedge clk) begin
-    if (move)
-      buffer[write_buf][ing_beat[3:1]][32 * ing_beat[0] +: 32] <= {luma[3], luma[2], luma[1], luma[0]};
+    for (int b = 0; b < 2; b++) begin
+      for (int r = 0; r < 8; r++) begin
+        if (move && write_buf == 1'(b) && ing_beat[3:1] == 3'(r)) begin
+          if (ing_beat[0])
+            buffer[b][r][63:32] <= {luma[3], luma[2], luma[1], luma[0]};
+          else
+            buffer[b][r][31:0] <= {luma[3], luma[2], luma[1], luma[0]};
+        end
+      end
+    end
   end
 
   assign src_luma = buffer[src_buf_sel][src_row];

@@ -1,6 +1,6 @@
 // tonatiuh-ibc top
 module tonatiuh_ibc #(
-  parameter int LANES = 12
+  parameter int LANES = 8
 ) (
   // clocks and resets
   input  logic        clk,

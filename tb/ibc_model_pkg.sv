@@ -1,7 +1,7 @@
 // Search reference model and bench objects
 package ibc_model_pkg;
 
-  localparam int LANES = 12;
+  localparam int LANES = 8;
   localparam int DX_MIN = -48;
   localparam int DX_MAX = -1;
   localparam int TEXT_DY_MIN = -(2 * LANES - 8);
@@ -509,6 +509,7 @@ package ibc_model_pkg;
     int delay = 0;
     bit burst;
     bit retag;
+    bit held;
     longint t_offer = -1;
     longint t_first = -1;
     longint t_last = -1;

@@ -60,6 +60,7 @@ module tonatiuh_ibc_tb;
   localparam int UPDATE_LATENCY = 18;
   localparam int PERIOD_LIMIT = 128;
   localparam int MBIST_LIMIT = 3000;
+  localparam int RETAG_HOLD_LIMIT = 300;
   localparam int CASE_BLOCKS = 256;
   localparam int MAX_ERRORS = 12;
 
@@ -720,7 +721,8 @@ module tonatiuh_ibc_tb;
     if (!block.retag && pending.size() > 0) begin
       if (block.pos.ctu_x < pending[0].pos.ctu_x && block.pos.frame == pending[0].pos.frame) late_left_blocks++;
     end
-    if (rec_wait_checks && block.t_last - block.t_first > 40)
+    // A retagging first row may wait in the skid buffer until the searches that use the old CTU end
+    if (rec_wait_checks && block.t_last - block.t_first > (block.held ? 40 + RETAG_HOLD_LIMIT : 40))
       error($sformatf("reconstructed block %0d (%s, %s) took %0d cycles from its first row at edge %0d to its last",
                       block.id, pos_text(block.pos), choose(block.retag, "new CTU in its slot", "CTU already held"),
                       block.t_last - block.t_first, block.t_first));
@@ -733,7 +735,10 @@ module tonatiuh_ibc_tb;
     end
     if (rec_fire) begin
       rec_fire = 0;
-      if (rec_row == 0) rec_current.t_first = edge_count;
+      if (rec_row == 0) begin
+        rec_current.t_first = edge_count;
+        rec_current.held = rec_current.retag && recon_deadline(rec_current) < 0;
+      end
       rec_row++;
       if (rec_row == 8) begin
         rec_current.t_last = edge_count;
