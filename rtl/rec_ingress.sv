@@ -241,15 +241,20 @@ module rec_ingress
     if (skid_pop) begin
       skid_data[0] <= skid_data[1];
     end
-    if (skid_push) begin
-      skid_data[1'(skid_count - 2'(skid_pop))] <= port_data;
+    if (skid_push && skid_count - 2'(skid_pop) == 2'd0) begin
+      skid_data[0] <= port_data;
+    end
+    if (skid_push && skid_count - 2'(skid_pop) == 2'd1) begin
+      skid_data[1] <= port_data;
     end
   end
 
   // Keep the block rows and their position for the updater
   always_ff @(posedge clk) begin
-    if (wr_valid) begin
-      row_buffer[64 * write_row +: 64] <= wr_data;
+    for (int r = 0; r < 8; r++) begin
+      if (wr_valid && write_row == 3'(r)) begin
+        row_buffer[64 * r +: 64] <= wr_data;
+      end
     end
     if (wr_valid & wr_first) begin
       block_index <= write_index;
