@@ -1,0 +1,64 @@
+#!/usr/bin/env bash
+# Continuous integration checks of tonatiuh-ibc
+set -uo pipefail
+cd "$(dirname "$0")/.."
+mkdir -p build/ci
+passed=0
+failed=0
+failures=()
+
+# Record one step's verdict from its exit code
+record() {
+  local name=$1
+  local code=$2
+  if [ "$code" -eq 0 ]; then
+    passed=$((passed + 1))
+    echo "PASS $name"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "FAIL $name (exit $code), log build/ci/$name.log"
+    tail -25 "build/ci/$name.log"
+  fi
+}
+
+# Start the function checks beside the flow
+echo "== function checks: lock, design, bench, mutants"
+signoff run signoff/tonatiuh_ibc.toml --only lock,design,bench,mutants --out build/signoff/ci-function -j 6 \
+  > build/ci/function.log 2>&1 &
+function_pid=$!
+
+# Check the reference model and its cases
+echo "== model tests"
+python3 -m pytest model -q > build/ci/model.log 2>&1
+record model $?
+echo "== case files"
+python3 model/gen_cases.py --check > build/ci/cases.log 2>&1
+record cases $?
+
+# Run the flow through global placement with its own checks
+echo "== flow through global placement"
+make ci-flow > build/ci/flow.log 2>&1
+record flow $?
+
+# Hold the placed design's constraints and taps to the limits
+echo "== early sign-off on the placed database"
+if [ -f build/tonatiuh_ibc/4_global_place.odb ]; then
+  signoff run signoff/tonatiuh_ibc.toml --early build/tonatiuh_ibc/4_global_place.odb --out build/signoff/ci-early \
+    > build/ci/early.log 2>&1
+  record early $?
+else
+  echo "no placed database" > build/ci/early.log
+  record early 1
+fi
+
+# Collect the function checks
+wait $function_pid
+record function $?
+grep -E "^(PASS|FAIL|ERROR|SIGNOFF)|figures:" build/ci/function.log build/ci/early.log
+
+if [ "$failed" -ne 0 ]; then
+  echo "failed: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
