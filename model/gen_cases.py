@@ -183,6 +183,86 @@ def mixed_maker(rng):
     return lambda painter, position: text(painter, position) if rng.random() < 0.5 else graphics(painter, position)
 
 
+# Planted copies
+
+# CTU 1 block, twisted copies, exact copy and the dy of the four survivors
+LANE_PLANTS = [
+    (2, [(16, 2), (24, 2), (32, 2)], (40, 2), [-6, -6, -6, -6]),
+    (8, [(16, 12), (24, 12), (32, 12)], (40, 20), [-4, -4, -4, 4]),
+]
+
+# CTU 1 block and the top-left pixel of its copy in CTU 0
+LEFT_ROWS_PLANT = (10, (52, 27))
+
+
+def noise_ctu(rng):
+    return np.array([[rng.randrange(256) for x in range(64)] for y in range(64)])
+
+
+def noise_block(rng, luma):
+    return np.stack([luma, np.full((8, 8), rng.randrange(256)), np.full((8, 8), rng.randrange(256))], axis=-1)
+
+
+def text_block(rng):
+    """Block of eight colors with distinct luma levels."""
+    levels = rng.sample(range(40, 216, 8), 8)
+    colors = [[level, rng.randrange(256), rng.randrange(256)] for level in levels]
+    return np.array([[rng.choice(colors) for column in range(8)] for row in range(8)])
+
+
+def twisted(rng, luma):
+    """Copy with a +t/-t twist on a 2x2 square, which keeps the score at 0 and makes the SAD 4t."""
+    luma = luma.copy()
+    row, column, t = rng.randrange(7), rng.randrange(7), rng.randrange(4, 10)
+    luma[row:row + 2, column:column + 2] += np.array([[t, -t], [-t, t]])
+    return luma
+
+
+def lane_list_maker(rng):
+    """Noise in CTU 0 with four copies of each planted text block of CTU 1.
+
+    The copies of one block lie in the rows of one lane, so that lane gives all four survivors. The
+    twisted copies come first in scan order and the exact copy fourth, which must win on its SAD.
+    """
+    left = noise_ctu(rng)
+    planted = {}
+    for index, twisted_at, exact_at, survivor_dy in LANE_PLANTS:
+        pixels = text_block(rng)
+        for x, y in twisted_at:
+            left[y:y + 8, x:x + 8] = twisted(rng, pixels[:, :, 0])
+        x, y = exact_at
+        left[y:y + 8, x:x + 8] = pixels[:, :, 0]
+        planted[index] = pixels
+
+    def make(painter, position):
+        if position.ctu_x == 0:
+            return noise_block(rng, left[position.y:position.y + 8, position.x:position.x + 8])
+        if position.index in planted:
+            return planted[position.index]
+        return text_block(rng)
+    return make
+
+
+def left_rows_maker(rng):
+    """Noise in CTU 0 and one CTU 1 block that copies a region over block rows 3 and 4 of CTU 0."""
+    left = noise_ctu(rng)
+    index, (x, y) = LEFT_ROWS_PLANT
+
+    def make(painter, position):
+        if position.ctu_x == 0:
+            return noise_block(rng, left[position.y:position.y + 8, position.x:position.x + 8])
+        if position.index == index:
+            return noise_block(rng, left[y:y + 8, x:x + 8])
+        return text_block(rng)
+    return make
+
+
+# Schedules: the number of reconstructed blocks each source block sees
+
+def every_block(rng, blocks):
+    return list(range(blocks))
+
+
 def lagging_schedule(rng, blocks):
     schedule = []
     for n in range(blocks):
@@ -191,16 +271,43 @@ def lagging_schedule(rng, blocks):
     return schedule
 
 
+def left_rows_schedule(rng, blocks):
+    """Stop the reconstruction after block 53 of CTU 0, which leaves block rows 4 and 5 of the left CTU different."""
+    return [min(n, 54) for n in range(blocks)]
+
+
+# Checks that a planted case still tests what it was built for
+
+def check_lane_lists(results):
+    for index, twisted_at, exact_at, survivor_dy in LANE_PLANTS:
+        result = results[64 + index]
+        ranking = result.ranking
+        if (not result.text or [candidate.dy for candidate in ranking[:4]] != survivor_dy or ranking[3].score != 0
+                or ranking[4].score == 0 or result.winner != result.survivors[3] or result.winner.sad != 0):
+            raise SystemExit(f"lane_lists: the four survivors of CTU 1 block {index} are no longer the planted copies")
+
+
+def check_left_rows(results):
+    index, (x, y) = LEFT_ROWS_PLANT
+    result = results[64 + index]
+    winner = result.winner
+    if (winner is None or (result.position.x + winner.dx, result.position.y + winner.dy, winner.sad) != (x, y, 0)
+            or result.ranking[1].score == 0):
+        raise SystemExit(f"left_rows: CTU 1 block {index} no longer finds its copy")
+
+
 CASE_LIST = [
-    # name, seed, FRAME_SIZE, FRAME_START, blocks, block maker, lossy share, lagging schedule
-    ("directed_text", 1, frame_size(2, 8), 0, 144, text_maker, 0.0, False),
-    ("directed_graphics", 2, frame_size(2, 8), 0, 144, graphics_maker, 0.3, True),
-    ("ties", 3, frame_size(2, 8), 0, 128, tie_maker, 0.0, False),
-    ("frame_edge_4k", 4, frame_size(60, 270), 33, 96, mixed_maker, 0.2, False),
+    # name, seed, FRAME_SIZE, FRAME_START, blocks, block maker, lossy share, schedule, check
+    ("directed_text", 1, frame_size(2, 8), 0, 144, text_maker, 0.0, every_block, None),
+    ("directed_graphics", 2, frame_size(2, 8), 0, 144, graphics_maker, 0.3, lagging_schedule, None),
+    ("ties", 3, frame_size(2, 8), 0, 128, tie_maker, 0.0, every_block, None),
+    ("frame_edge_4k", 4, frame_size(60, 270), 33, 96, mixed_maker, 0.2, every_block, None),
+    ("lane_lists", 5, frame_size(2, 8), 0, 73, lane_list_maker, 0.0, every_block, check_lane_lists),
+    ("left_rows", 6, frame_size(2, 8), 0, 75, left_rows_maker, 0.0, left_rows_schedule, check_left_rows),
 ]
 
 
-def build(seed, size, start, blocks, maker, lossy, lagging):
+def build(seed, size, start, blocks, maker, lossy, schedule):
     rng = random.Random(seed)
     registers = Frame.from_registers(size, start)
     painter = Painter(rng, registers, blocks)
@@ -218,8 +325,7 @@ def build(seed, size, start, blocks, maker, lossy, lagging):
             noise = np.array([[rng.randrange(-2, 3) for column in range(8)] for row in range(8)])
             luma = np.clip(luma + noise, 0, 255)
         recons.append(luma)
-    schedule = lagging_schedule(rng, blocks) if lagging else list(range(blocks))
-    return sources, recons, schedule
+    return sources, recons, schedule(rng, blocks)
 
 
 def expect(size, start, sources, recons, schedule):
@@ -263,9 +369,11 @@ def main():
     check = "--check" in sys.argv[1:]
     CASE_DIR.mkdir(parents=True, exist_ok=True)
     same = True
-    for name, seed, size, start, blocks, maker, lossy, lagging in CASE_LIST:
-        sources, recons, schedule = build(seed, size, start, blocks, maker, lossy, lagging)
+    for name, seed, size, start, blocks, maker, lossy, schedule_of, check_case in CASE_LIST:
+        sources, recons, schedule = build(seed, size, start, blocks, maker, lossy, schedule_of)
         results = expect(size, start, sources, recons, schedule)
+        if check_case:
+            check_case(results)
 
         # Write or compare the five files of the case
         files = [

@@ -1381,6 +1381,8 @@ module tonatiuh_ibc_tb;
     run_case("directed_text");
     run_case("directed_graphics");
     run_case("ties");
+    run_case("lane_lists");
+    run_case("left_rows");
     finish_traffic();
   endtask
 
