@@ -19,7 +19,7 @@ define run_stage
 	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
 	@echo "== $(2)"
 	@$(1) > $(BUILD_DIR)/logs/$(2).log 2>&1 || { tail -40 $(BUILD_DIR)/logs/$(2).log; echo "$(2) failed, see $(BUILD_DIR)/logs/$(2).log"; exit 1; }
-	@grep -E '^( +[0-9]+ +[0-9-]+ +[a-z_0-9]+ +(tonatiuh_ibc|\(top\))|  [^ ]+ +fakeram[^ ]* |Cells| *SLVT|Swapped|Macro|  [0-9]+ pins|Constraints|Supplies|Wrote|wns|tns|worst slack|Design area)' $(BUILD_DIR)/logs/$(2).log || true
+	@grep -E '^( +[0-9]+ +[0-9-]+ +[a-z_0-9]+ +(tonatiuh_ibc|\(top\))|  [^ ]+ +fakeram[^ ]* |Cells| *SLVT|Swapped|Scan|Macro|  [0-9]+ pins|Constraints|Supplies|Clock|Crossing|Corner|Before|Routing|Wrote|wns|tns|worst slack|Design area)' $(BUILD_DIR)/logs/$(2).log || true
 endef
 
 # Write a stage's key, the hashes of its inputs, and touch it only when they change
@@ -30,12 +30,13 @@ define write_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: ci synth floorplan grid global-place place cts route gds ci-flow check-floorplan check-floorplan-faults FORCE
+.PHONY: ci reset-x reset-x-fault synth floorplan grid global-place scan place cts global-route route fill final gds clock-report check-scan layout-picture ci-flow check-floorplan check-floorplan-faults FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
 grid: $(BUILD_DIR)/3_grid.odb
 global-place: $(BUILD_DIR)/4_global_place.odb
+scan: $(BUILD_DIR)/4_1_scan.odb
 place: $(BUILD_DIR)/5_place.odb
 
 # Synthesis
@@ -67,44 +68,111 @@ $(BUILD_DIR)/4_global_place.key: flow/global_place.tcl $(FLOW_COMMON) $(CONSTRAI
 $(BUILD_DIR)/4_global_place.odb: $(BUILD_DIR)/4_global_place.key
 	$(call run_stage,$(OPENROAD) flow/global_place.tcl,4_global_place)
 
+# Scan chains stitched by location
+$(BUILD_DIR)/4_1_scan.key: flow/scan_stitch.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(BUILD_DIR)/4_global_place.odb FORCE
+	$(call write_key)
+
+$(BUILD_DIR)/4_1_scan.odb: $(BUILD_DIR)/4_1_scan.key
+	$(call run_stage,$(OPENROAD) flow/scan_stitch.tcl,4_1_scan)
+
 # Repair and detailed placement
-$(BUILD_DIR)/5_place.key: flow/place.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(BUILD_DIR)/4_global_place.odb FORCE
+$(BUILD_DIR)/5_place.key: flow/place.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(BUILD_DIR)/4_1_scan.odb FORCE
 	$(call write_key)
 
 $(BUILD_DIR)/5_place.odb: $(BUILD_DIR)/5_place.key
 	$(call run_stage,$(OPENROAD) flow/place.tcl,5_place)
 
-# Later stages
-cts route gds:
-	@echo "make $@: the $@ stage is not written yet" >&2
-	@exit 1
+# Clock trees, balanced between the clocks, with timing repair at both corners
+CORNER_COMMON := flow/corners.tcl $(FLOW_COMMON) $(CONSTRAINTS)
 
-# Floorplan and scan targets on the placed design
-check-floorplan: $(BUILD_DIR)/5_place.odb
-	CHECK_DB=$(BUILD_DIR)/5_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+$(BUILD_DIR)/5_1_cts.key: flow/cts.tcl scripts/clock_report.tcl $(CORNER_COMMON) $(BUILD_DIR)/5_place.odb FORCE
+	$(call write_key)
 
-# Show that the floorplan check fails on each deliberate fault
-check-floorplan-faults: $(BUILD_DIR)/4_global_place.odb
-	@mkdir -p $(BUILD_DIR)/faults
-	@for fault in tests/cases/floorplan_fault_*.tcl; do \
-	  name=$$(basename $$fault .tcl); \
-	  echo "== $$name"; \
-	  FAULT_IN=$(BUILD_DIR)/4_global_place.odb FAULT_OUT=$(BUILD_DIR)/faults/$$name.odb \
-	    $(OPENROAD) $$fault > $(BUILD_DIR)/faults/$$name.log 2>&1 || { tail -20 $(BUILD_DIR)/faults/$$name.log; exit 1; }; \
-	  settings=$$(sed -n 's/^# settings: //p' $$fault); \
-	  if CHECK_DB=$(BUILD_DIR)/faults/$$name.odb CHECK_SETTINGS=$${settings:-flow/settings.tcl} \
-	      $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/faults/$$name.check.log 2>&1; then \
-	    cat $(BUILD_DIR)/faults/$$name.check.log; echo "$$name: the check passed a faulty design"; exit 1; \
-	  fi; \
-	  expected=$$(sed -n 's/^# expect: //p' $$fault); \
-	  grep -q "^FAIL $$expected" $(BUILD_DIR)/faults/$$name.check.log || { cat $(BUILD_DIR)/faults/$$name.check.log; echo "$$name: no FAIL $$expected"; exit 1; }; \
-	  grep "^FAIL" $(BUILD_DIR)/faults/$$name.check.log; \
-	done
+$(BUILD_DIR)/5_1_cts.odb: $(BUILD_DIR)/5_1_cts.key
+	$(call run_stage,$(OPENROAD) flow/cts.tcl,5_1_cts)
 
-# CI: the flow through global placement, its checks, and the floorplan check with its fault cases
-ci-flow: $(BUILD_DIR)/4_global_place.odb check-floorplan-faults
-	CHECK_DB=$(BUILD_DIR)/4_global_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+# Global route with repair on its parasitics
+$(BUILD_DIR)/5_2_global_route.key: flow/global_route.tcl $(CORNER_COMMON) $(BUILD_DIR)/5_1_cts.odb FORCE
+	$(call write_key)
 
-# The README's test command: model, cases, function checks, the flow through global placement, early sign-off
-ci:
-	bash scripts/ci.sh
+$(BUILD_DIR)/5_2_global_route.odb: $(BUILD_DIR)/5_2_global_route.key
+	$(call run_stage,$(OPENROAD) flow/global_route.tcl,5_2_global_route)
+
+# Detailed route
+$(BUILD_DIR)/5_3_route.key: flow/route.tcl $(FLOW_COMMON) $(BUILD_DIR)/5_2_global_route.odb FORCE
+	$(call write_key)
+
+$(BUILD_DIR)/5_3_route.odb: $(BUILD_DIR)/5_3_route.key
+	$(call run_stage,$(OPENROAD) flow/route.tcl,5_3_route)
+
+# Filler cells
+$(BUILD_DIR)/5_4_fill.key: flow/fill.tcl $(FLOW_COMMON) $(BUILD_DIR)/5_3_route.odb FORCE
+	$(call write_key)
+
+$(BUILD_DIR)/5_4_fill.odb: $(BUILD_DIR)/5_4_fill.key
+	$(call run_stage,$(OPENROAD) flow/fill.tcl,5_4_fill)
+
+# Final database and DEF, then extracted timing
+$(BUILD_DIR)/6_final.key: flow/final.tcl scripts/clock_report.tcl $(CORNER_COMMON) $(BUILD_DIR)/5_4_fill.odb FORCE
+	$(call write_key)
+
+$(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.key
+	$(call run_stage,$(OPENROAD) flow/final.tcl,6_final)
+
+# GDS, the final DEF merged with the platform's cell layouts
+# The layer technology is written into the build, because its LEF paths count from the DEF's folder.
+FLAVOR_TAGS := L R SL
+GDS_FILES = $(foreach tag,$(FLAVOR_TAGS),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
+
+$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
+	@echo "== 6_final.gds"
+	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	  --output $(BUILD_DIR)/klayout.lyt --reference-dir $(BUILD_DIR) \
+	  --lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
+	    $(foreach tag,$(FLAVOR_TAGS),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+	    $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef \
+	  > $(BUILD_DIR)/logs/6_final_gds.log 2>&1
+	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD_DIR)/6_final.def -rd in_files="$(GDS_FILES)" \
+	  -rd seal_file="" -rd out_file=$(BUILD_DIR)/6_final.tmp.gds -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD_DIR)/logs/6_final_gds.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/logs/6_final_gds.log; exit 1; }
+	@grep -E '^\[(ERROR|WARNING)\]' $(BUILD_DIR)/logs/6_final_gds.log || true
+	@mv $(BUILD_DIR)/6_final.tmp.gds $@
+	@echo "Wrote $@"
+
+cts: $(BUILD_DIR)/5_1_cts.odb
+global-route: $(BUILD_DIR)/5_2_global_route.odb
+route: $(BUILD_DIR)/5_3_route.odb
+fill: $(BUILD_DIR)/5_4_fill.odb
+final: $(BUILD_DIR)/6_final.odb
+gds: $(BUILD_DIR)/6_final.gds
+
+# Clock report on any stage database, such as make clock-report CLOCK_DB=5_3_route.odb
+CLOCK_DB ?= 6_final.odb
+clock-report:
+	CLOCK_DB=$(CLOCK_DB) CLOCK_REPORT=$(BUILD_DIR)/reports/clock_$(basename $(CLOCK_DB)).txt $(OPENROAD) scripts/clock_report.tcl
+
+# Trace the scan chains on a stage database against the stitching report
+SCAN_DB ?= 6_final.odb
+check-scan: $(BUILD_DIR)/$(SCAN_DB)
+	CHECK_DB=$(SCAN_DB) $(OPENROAD) tests/cases/scan_chain_trace.tcl
+
+# Layout picture from the final DEF, or from the placed database before there is one
+PICTURE_DEF ?= $(if $(wildcard $(BUILD_DIR)/6_final.def),$(BUILD_DIR)/6_final.def,$(BUILD_DIR)/5_place.def)
+layout-picture: $(PICTURE_DEF)
+	klayout -zz -rd layout=$(PICTURE_DEF) -rd picture=runs/layout.png -r scripts/layout_picture.py
+
+$(BUILD_DIR)/5_place.def: $(BUILD_DIR)/5_place.odb
+	$(OPENROAD) <(echo 'read_db $<; write_def $@') > $(BUILD_DIR)/logs/5_place_def.log 2>&1
+
+# Four-state reset check in Icarus, and its fault case, which must fail
+reset-x:
+	bash scripts/reset_x.sh rtl build/reset_x
+
+reset-x-fault:
+	rm -rf build/reset_x_fault
+	mkdir -p build/reset_x_fault
+	cp -r rtl build/reset_x_fault/
+	patch -s -p1 -d build/reset_x_fault < tests/cases/reset_x_fault.patch
+	! bash scripts/reset_x.sh build/reset_x_fault/rtl build/reset_x_fault
+	@echo "reset-x-fault: the check failed on the patched RTL, as it must"

@@ -9,28 +9,28 @@ are in ``rtl/tonatiuh_pkg.sv``.
 Units
 -----
 
-==================  ====================================================================
-Unit                Contents
-==================  ====================================================================
-``src_ingress``     source port registers, skid buffer of two beats, source block position and frame parity
-``palette``         8-entry color table, four pixels a cycle, text or graphics class
-``sig_gen``         two source luma buffers, row and column means of the source luma
-``search_ctl``      search sequencing, map copy, candidate validity, table read addresses, table write forwarding, slot use
-``match_array``     ``LANES`` instances of ``lane``, read alignment, best-four merge
-``lane``            column-mean window, 16 absolute differences, own best four
-``sad_check``       survivor SADs against the source luma, winner
-``vec_egress``      result buffer of two entries and the output register, result count
-``rec_ingress``     reconstruction port registers, skid buffer of two rows, position and parity, slot retag, block row buffer, bank writes, block count
-``sig_update``      neighbour reads, tile sums and means, table writes, map set
-``luma_arb``        bank arbitration between reconstruction writes, updater reads and SAD reads
-``recon_map``       slot tags and map bits
-``axil_regs``       AXI4-Lite slave and registers on ``ctl_clk``
-``mbist``           March C- controller for all 12 macros
-``ram_256x32``      ``fakeram7_256x32`` with input registers, memory-test multiplexer and test bypass
-``ram_256x128``     ``fakeram_256x128`` with the same
-``clock_gate``      the kit's ICG with test enable
-``reset_pipe``      two-stage registered reset, active high out
-==================  ====================================================================
+===============  ===================================================================================================================================
+Unit             Contents
+===============  ===================================================================================================================================
+``src_ingress``  source port registers, skid buffer of two beats, source block position and frame parity
+``palette``      8-entry color table, four pixels a cycle, text or graphics class
+``sig_gen``      two source luma buffers, row and column means of the source luma
+``search_ctl``   search sequencing, map copy, candidate validity, table read addresses and read alignment, table write forwarding, slot use
+``match_array``  ``LANES`` instances of ``lane``, best-four merge (``best_merge``)
+``lane``         column-mean window, 16 absolute differences, own best four
+``sad_check``    survivor SADs against the source luma, winner
+``vec_egress``   result buffer of two entries and the output register, result count
+``rec_ingress``  reconstruction port registers, skid buffer of two rows, position and parity, slot retag, block row buffer, bank writes, block count
+``sig_update``   neighbour reads, tile sums and means, table writes, map set
+``luma_arb``     bank arbitration between reconstruction writes, updater reads and SAD reads
+``recon_map``    slot tags and map bits
+``axil_regs``    AXI4-Lite slave and registers on ``ctl_clk``
+``mbist``        March C- controller for all 12 macros
+``ram_256x32``   ``fakeram7_256x32`` with input registers, memory-test multiplexer and test bypass
+``ram_256x128``  ``fakeram_256x128`` with the same
+``clock_gate``   the kit's ICG with test enable
+``reset_pipe``   two-stage registered reset, active high out
+===============  ===================================================================================================================================
 
 Resets and clock gates
 ----------------------
@@ -49,22 +49,22 @@ Memory wrappers
 
 Both wrappers have the same ports, with ``W`` = 32 or 128:
 
-===================  =====  ===========================================
-Port                 Dir    Function
-===================  =====  ===========================================
-``clk``              in     core clock
-``test_mode``        in     macro bypass
-``ce``               in     functional access
-``we``               in     functional write
-``addr[7:0]``        in     functional address
-``wdata[W-1:0]``     in     functional write data
-``rdata[W-1:0]``     out    read data
-``bist_sel``         in     the memory test owns the macro
-``bist_ce``          in     test access
-``bist_we``          in     test write
-``bist_addr[7:0]``   in     test address
-``bist_wdata``       in     test write data
-===================  =====  ===========================================
+==================  ===  ===============================================
+Port                Dir  Function
+==================  ===  ===============================================
+``clk``             in   core clock
+``test_mode``       in   macro bypass
+``ce``              in   functional access
+``we``              in   functional write
+``addr[7:0]``       in   functional address
+``wdata[W-1:0]``    in   functional write data
+``rdata[W-1:0]``    out  read data
+``bist_sel``        in   the memory test owns the macro
+``bist_ce``         in   test access
+``bist_we``         in   test write
+``bist_addr[7:0]``  in   test address
+``bist_wdata``      in   test write data, one bit copied across the word
+==================  ===  ===============================================
 
 The selected request is captured in the wrapper's input registers at edge
 ``e``, the macro is accessed at edge ``e + 1``, and ``rdata`` holds the read
@@ -78,33 +78,35 @@ Source path
 ``src_ingress`` to ``palette`` and ``sig_gen``. A beat moves at an edge with
 ``ing_valid`` and ``ing_ready`` both 1.
 
-==================  =====================  =============================================
-Signal              Width                  Meaning
-==================  =====================  =============================================
-``ing_valid``       1                      a beat is offered
-``ing_ready``       1                      ``sig_gen`` has a free buffer (from ``sig_gen``)
-``ing_data``        96                     the beat, as at the port
-``ing_beat``        4                      beat index in the block
-``ing_pos``         ``blk_pos_t``          block position and frame parity
-==================  =====================  =============================================
+=============  =============  ================================================
+Signal         Width          Meaning
+=============  =============  ================================================
+``ing_valid``  1              a beat is offered
+``ing_ready``  1              ``sig_gen`` has a free buffer (from ``sig_gen``)
+``ing_data``   96             the beat, as at the port
+``ing_beat``   4              beat index in the block
+``ing_pos``    ``blk_pos_t``  block position and frame parity
+=============  =============  ================================================
 
 A beat accepted at the port at edge ``t`` can move at edge ``t + 1``.
+``src_ingress`` also gives ``ingress_idle`` to ``sig_gen``, which forms
+``src_idle`` from it.
 
 ``palette`` gives ``pal_text`` with ``pal_valid`` for one cycle, in the
 cycle after the edge at which beat 15 moved.
 
 ``sig_gen`` to ``search_ctl``:
 
-==================  =====================  =============================================
-Signal              Width                  Meaning
-==================  =====================  =============================================
-``blk_valid``       1                      a block is ready to search
-``blk_ready``       1                      ``search_ctl`` takes it (from ``search_ctl``)
-``blk_sig``         128                    ``r(i)`` in bits ``8i + 7 : 8i``, ``c(j)`` in bits ``64 + 8j + 7 : 64 + 8j``
-``blk_text``        1                      class
-``blk_pos``         ``blk_pos_t``          position
-``blk_buf``         1                      source buffer that holds the block's luma
-==================  =====================  =============================================
+=============  =============  ============================================================================
+Signal         Width          Meaning
+=============  =============  ============================================================================
+``blk_valid``  1              a block is ready to search
+``blk_ready``  1              ``search_ctl`` takes it (from ``search_ctl``)
+``blk_sig``    128            ``r(i)`` in bits ``8i + 7 : 8i``, ``c(j)`` in bits ``64 + 8j + 7 : 64 + 8j``
+``blk_text``   1              class
+``blk_pos``    ``blk_pos_t``  position
+``blk_buf``    1              source buffer that holds the block's luma
+=============  =============  ============================================================================
 
 For a block whose last beat is accepted at the port at edge ``tS``,
 ``blk_valid`` is first sampled 1 at edge ``tS + 3``. An idle
@@ -124,13 +126,23 @@ one-cycle ``buf_release`` and ``buf_release_idx``.
 Search and tables
 -----------------
 
+``search_ctl`` aligns the table words into columns and hands each column
+to ``match_array`` on ``column_*``: ``LANES + 7`` bytes of ``rm``,
+``LANES`` bytes of ``cm``, the column's offset, pass and class, and the
+validity of each lane's candidate from the map copy. The lanes clear their
+lists at the first candidate column of pass 0 and keep them across both
+passes. Reads of row octets that no lane uses are left out. The merge takes
+four cycles and sends the survivors to ``sad_check`` on ``survivor_*``.
+A text search takes ``114 + 2u`` cycles and a graphics search 58, with 2
+cycles between searches.
+
 ``search_ctl`` drives the functional side of the four table wrappers:
 ``tbl_ce[3:0]``, ``tbl_we[3:0]``, ``tbl_addr[31:0]`` (macro ``i`` in bits
 ``8i + 7 : 8i``), ``tbl_wdata[511:0]`` and ``tbl_rdata[511:0]`` (macro ``i``
 in bits ``128i + 127 : 128i``). Index ``i`` is the macro ``S0`` to ``S3``.
 
 ``sig_update`` sends table writes to ``search_ctl``: ``tw_valid`` is 1 for
-exactly two consecutive cycles per update, with ``tw_addr[31:0]`` and
+exactly two consecutive cycles per update (edges ``tR + 16`` and ``tR + 17``), with ``tw_addr[31:0]`` and
 ``tw_data[511:0]`` laid out as above, one word per macro each cycle.
 ``search_ctl`` passes them to the wrappers in the same cycle and stalls its
 own reads.
@@ -141,8 +153,9 @@ blk_x`` at bit ``64 s + blk_y * 8 + blk_x``) and ``map_tag[1:0]``
 
 ``search_ctl`` gives ``slot_busy[1:0]``. Bit ``s`` is 1 when slot ``s``'s
 tag is valid and equals the current CTU, or the left CTU, of a block that
-is offered on ``blk_valid``, being searched, or in ``sad_check``. It is a
-function of the present cycle's state, so that a slot is never retagged
+is offered on ``blk_valid``, being searched, or in ``sad_check`` until its
+result has gone to ``vec_egress`` (``sad_check`` reports that CTU on
+``sad_ctu``). It is a function of the present cycle's state, so that a slot is never retagged
 in the cycle in which a search that uses it takes its map copy.
 
 SAD reads of the luma banks
@@ -150,16 +163,16 @@ SAD reads of the luma banks
 
 ``sad_check`` requests one 8-pixel row at a time from ``luma_arb``:
 
-==================  =====  ==================================================
-Signal              Width  Meaning
-==================  =====  ==================================================
-``sad_req``         1      a row read is requested
-``sad_x``           7      window column of the row's left pixel
-``sad_y``           6      window row
-``sad_gnt``         1      the request is taken at this edge (from ``luma_arb``)
-``sad_rvalid``      1      read data valid (from ``luma_arb``)
-``sad_rdata``       64     pixel ``k`` (window column ``(x + k) mod 128``) in bits ``8k + 7 : 8k``
-==================  =====  ==================================================
+==============  =====  =======================================================================
+Signal          Width  Meaning
+==============  =====  =======================================================================
+``sad_req``     1      a row read is requested
+``sad_x``       7      window column of the row's left pixel
+``sad_y``       6      window row
+``sad_gnt``     1      the request is taken at this edge (from ``luma_arb``)
+``sad_rvalid``  1      read data valid (from ``luma_arb``)
+``sad_rdata``   64     pixel ``k`` (window column ``(x + k) mod 128``) in bits ``8k + 7 : 8k``
+==============  =====  =======================================================================
 
 A request granted at edge ``g`` returns with ``sad_rvalid`` in the cycle
 that ends at edge ``g + 3``. Requests return in order.
@@ -176,7 +189,12 @@ port at edge ``tR``, the table writes are presented at or before edge
 assertion in ``sig_update`` checks that ``U`` never exceeds 24.
 
 A slot is retagged only in a cycle in which ``slot_busy`` for it is 0 and
-no update is running. ``rec_ingress`` counts accepted blocks
+no update is running. The block's CTU is known only from its first row, so
+that row waits in the skid buffer for the retag. ``rec_ingress`` hands the
+rows to ``luma_arb`` on ``wr_*`` and the finished block to ``sig_update`` on
+``block_done``, ``block_index`` and ``row_buffer``. ``sig_update`` tells it
+when a row must wait on ``upd_busy`` and ``upd_hold``, and sets map bits on
+``map_set``. ``rec_ingress`` counts accepted blocks
 (``rec_count[31:0]``).
 
 Memory test and idle
@@ -190,7 +208,9 @@ accepted or held), ``search_idle`` (``search_ctl``, ``match_array`` and
 (``rec_ingress`` and ``sig_update``: no block partly accepted and no update
 running) are all 1. During the test ``bist_sel`` is 1 at every wrapper.
 At the end ``mbist`` pulses ``map_clear`` for one cycle, which clears every
-slot tag.
+slot tag. ``mbist_done`` and ``mbist_fail`` fall when the test starts, after
+the wait for idle, and ``STATUS[0]`` (engine busy) is the inverse of the
+three idle flags together.
 
 Control registers
 -----------------

@@ -195,6 +195,27 @@ if {$flops == 0} {
 }
 verdict "scan flops: $flops, of which $open_inputs have an open scan input" $faults
 
+# Threshold voltage, at most 32% of the standard cells in SLVT
+# Taps, fill and decap count as cells here too, since they are placed cells of the row.
+set cells 0
+set slvt 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock]} continue
+  incr cells
+  if {[string match *_ASAP7_75t_SL [$master getName]]} {
+    incr slvt
+  }
+}
+set faults {}
+set share [expr {$cells ? 100.0 * $slvt / $cells : 0.0}]
+if {$cells == 0} {
+  lappend faults "no standard cells"
+} elseif {$share > 32.0} {
+  lappend faults [format "%d of %d cells are SLVT" $slvt $cells]
+}
+verdict [format "SLVT share %.1f%%" $share] $faults
+
 puts "$passed passed, $failed failed"
 if {$failed} {
   exit 1

@@ -23,8 +23,8 @@ record() {
 }
 
 # Start the function checks beside the flow
-echo "== function checks: lock, design, bench, mutants"
-signoff run signoff/tonatiuh_ibc.toml --only lock,design,bench,mutants --out build/signoff/ci-function -j 6 \
+echo "== function checks: lock, design, bench, mutants, coverage"
+signoff run signoff/tonatiuh_ibc.toml --only lock,design,bench,mutants,coverage --out build/signoff/ci-function -j 6 \
   > build/ci/function.log 2>&1 &
 function_pid=$!
 
@@ -35,6 +35,14 @@ record model $?
 echo "== case files"
 python3 model/gen_cases.py --check > build/ci/cases.log 2>&1
 record cases $?
+
+# Check that no control output is unknown after reset, and that the check fails on a lost reset
+echo "== four-state reset check"
+make reset-x > build/ci/reset_x.log 2>&1
+record reset_x $?
+echo "== four-state reset check on its fault case"
+make reset-x-fault > build/ci/reset_x_fault.log 2>&1
+record reset_x_fault $?
 
 # Run the flow through global placement with its own checks
 echo "== flow through global placement"
