@@ -1,6 +1,6 @@
 # tonatiuh_ibc placement repair and legalization
 source [file join [file dirname [info script]] library.tcl]
-read_stage 4_global_place.odb
+read_stage 4_1_scan.odb
 read_constraints
 
 # Give each tied input its own tie cell, next to its load

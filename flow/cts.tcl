@@ -1,0 +1,125 @@
+# tonatiuh_ibc clock tree
+source [file join [file dirname [info script]] library.tcl]
+source $flow_dir/corners.tcl
+source [file join [file dirname $flow_dir] scripts clock_report.tcl]
+read_stage_corners 5_place.odb
+read_constraints
+
+set block [ord::get_db_block]
+set clock_tag [dict get $flavor_tags [lindex $flavors 0]]
+set clock_buffer BUFx12f_ASAP7_75t_$clock_tag
+
+# Take the SRAM clock pins off the clock net
+# The tree builder would give the SRAMs a macro tree of their own, clocked well before the flops, so they are
+# hung on the register tree once it is built.
+set macro_clock_pins {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} continue
+  set pin [$inst findITerm clk]
+  if {[$pin getNet] eq "NULL" || [[$pin getNet] getName] ne "clk"} {
+    error "[$inst getName]/clk is not on the core clock net"
+  }
+  $pin disconnect
+  lappend macro_clock_pins $pin
+}
+puts "Clock: [llength $macro_clock_pins] SRAM clock pins taken off the tree"
+
+# Build both trees with M5 wire estimates and strong buffers
+# The platform's clock wire estimate (51 ohm/um) is well above M5, where the trunks are routed.
+set_wire_rc -clock -layer M5
+clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable \
+  -repair_clock_nets
+
+# Hang each SRAM on the nearest leaf buffer of the core clock tree that drives flops
+# The clock gates sit on a tree of their own, whose leaves are left out.
+set leaves {}
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_leaf_\d+_clk} [$inst getName]]} continue
+  foreach load [[[$inst findITerm Y] getNet] getITerms] {
+    if {[string match SDF* [[[$load getInst] getMaster] getName]]} {
+      lappend leaves $inst
+      break
+    }
+  }
+}
+if {![llength $leaves]} {
+  error "the core clock tree has no leaf buffers"
+}
+foreach pin $macro_clock_pins {
+  set pin_box [$pin getBBox]
+  set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+  set nearest ""
+  set best 0
+  foreach leaf $leaves {
+    set box [$leaf getBBox]
+    set distance [expr {abs(([$box xMin] + [$box xMax]) / 2 - $x) + abs(([$box yMin] + [$box yMax]) / 2 - $y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+  $pin connect [[$nearest findITerm Y] getNet]
+  puts [format "  %-24s on %-24s %6.1f um away" [[$pin getInst] getName] [$nearest getName] \
+    [expr {double($best) / [$block getDefUnits]}]]
+}
+
+# Legalize the clock buffers
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+detailed_placement
+
+# Delay the earlier clock at its root until both arrive together at the crossing registers
+# Every path between the two clocks is timed, and the smaller control clock tree is the faster one.
+set step_count 0
+set step 10.0
+while {1} {
+  estimate_parasitics -placement
+  lassign [crossing_means core_clk ctl_clk] core_spread ctl_spread
+  set offset [expr {[lindex $ctl_spread 2] - [lindex $core_spread 2]}]
+  if {$step_count} {
+    set step [expr {abs($offset - $previous)}]
+  }
+  puts [format "Crossing: ctl_clk %.1f ps after core_clk, %d delay buffers" $offset $step_count]
+  if {abs($offset) <= $step / 2} break
+  if {$step_count >= 40 || $step < 1.0} {
+    error "the clocks are still [format %.1f $offset] ps apart after $step_count delay buffers"
+  }
+  set early_port [expr {$offset < 0 ? "ctl_clk" : "clk"}]
+  set root [[$block findBTerm $early_port] getNet]
+  insert_buffer -net [$root getName] -buffer_cell BUFx4_ASAP7_75t_$clock_tag \
+    -buffer_name ${early_port}_delay_$step_count -net_name ${early_port}_delayed_$step_count
+  set previous $offset
+  incr step_count
+}
+puts "Clock: $step_count delay buffers at the root"
+detailed_placement
+
+# Time the built tree against the port budgets, which count from the mean clock arrival
+set ::clock_tree_built 1
+read_constraints
+estimate_parasitics -placement
+
+# Repair setup, then hold with a margin for both corners
+repair_timing -setup
+repair_timing -hold -hold_margin 10
+
+# Legalize the repair buffers
+detailed_placement
+optimize_mirroring
+check_placement -verbose
+global_connect
+check_supplies
+
+# Report the tree and its timing
+estimate_parasitics -placement
+clock_report $build_dir/reports/cts_clock.txt
+report_checks -scenes slow -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 1 > $build_dir/reports/cts_setup.rpt
+report_checks -scenes fast -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 \
+  > $build_dir/reports/cts_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/cts_electrical.rpt
+report_corners
+report_design_area
+
+write_stage 5_1_cts.odb
