@@ -55,7 +55,7 @@ testbench run (``+test=NAME``) or flow step that covers it.
      - Unit estimates undercount the wrappers' input registers and the updater's storage
      - minor
      - corrected estimates; ``LANES`` set from the first synthesis
-     - first synthesis count in runs/
+     - first synthesis count (runs/001-first-synthesis.rst)
    * - R9
      - Ingesting block N+1 at the start of the search of N overwrites the buffer that the SAD check of N-1 still reads
      - minor

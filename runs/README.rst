@@ -1,0 +1,17 @@
+Runs
+====
+
+One row for each run that decided something. Setup and hold are at the
+slow corner in ``func``; "ideal" means before the clock tree. Records of
+the runs are in the files named in the last column.
+
+==========  =======  ===================  =======  ========  ==============  ========  ===  ======  ==================  =======================
+Date        Commit   Stage reached        WNS      TNS       Hold            Overflow  DRC  Cells   Area                Record
+==========  =======  ===================  =======  ========  ==============  ========  ===  ======  ==================  =======================
+2026-12-21  7a4f4b0  synthesis, 12 lanes  --       --        --              --        --   81,820  18,347 um2 (Yosys)  001-first-synthesis.rst
+2026-12-21  94e4ae5  synthesis, 8 lanes   --       --        --              --        --   70,025  16,900 um2 (Yosys)  001-first-synthesis.rst
+2026-12-21  6bb394d  placement            -7.5 ps  -15.3 ps  +18.9 ps ideal  --        --   71,097  18,176 um2          003-placement.rst
+==========  =======  ===================  =======  ========  ==============  ========  ===  ======  ==================  =======================
+
+The bench and mutation runs that decided RTL changes are in
+``002-bench-on-yosys-reading.rst``.
