@@ -47,9 +47,12 @@ Power and package
 -----------------
 
 The block is fed from one array of C4 bumps at a 50 um pitch over it, with
-VDD and VSS alternating in a checkerboard. The IR analysis assumes a
-square landing pad of 16 um on M9 under each bump, and feeds each rail at
-the M9 strap points that lie under its own pads. If your package has a
+VDD and VSS alternating in a checkerboard. The IR analysis assumes that the
+array is centred on the block, with a VDD bump in its lower-left corner,
+and a square landing pad of 16 um on M9 under each bump. It feeds each
+rail along the M9 straps of that rail under its own pads, at points 4 um
+apart. ``scripts/bumps.tcl`` writes these points from the power grid to
+``signoff/bumps.toml``. If your package has a
 smaller pad or another pitch, the drop figures in ``runs/`` no longer
 hold. The static drop limit inside the block is 3% of 0.63 V at 1.25
 times the power-virus power. Any drop in the package and the chip grid

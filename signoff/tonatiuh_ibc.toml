@@ -1,5 +1,6 @@
 # tonatiuh_ibc sign-off configuration
-include = "signoff/tonatiuh_ibc.limits.toml"
+# the bump feed points are generated from the power grid by scripts/bumps.tcl
+include = ["signoff/tonatiuh_ibc.limits.toml", "signoff/bumps.toml"]
 design = "design.json"
 
 # flat design of about 50,000 cells with 12 macros
@@ -8,9 +9,13 @@ patience = 4
 # the two clocks come from one source, ctl_clk divided by two outside the block
 related_clocks = [["core_clk", "ctl_clk"]]
 
+# the final database; -D stage=5_1_cts judges an earlier one while the design is not routed
+[vars]
+stage = "6_final"
+
 [files]
 synth = "build/tonatiuh_ibc/1_synth.v"
-odb = "build/tonatiuh_ibc/6_final.odb"
+odb = "build/tonatiuh_ibc/$stage.odb"
 gds = "build/tonatiuh_ibc/6_final.gds"
 
 [[mode]]
