@@ -24,6 +24,9 @@ set y0 [expr {($height - ($rows - 1) * $pitch) / 2.0}]
 proc m9_straps {block net_name dbu} {
   set straps {}
   set net [$block findNet $net_name]
+  if {$net eq "NULL"} {
+    error "the database has no net $net_name"
+  }
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
       if {[$box isVia] || [[$box getTechLayer] getName] ne "M9"} continue
