@@ -2,9 +2,8 @@
 source [file join [file dirname [info script]] library.tcl]
 read_stage 5_2_global_route.odb
 
-# Route on the global route's guides, signals from M2 to M7
-detailed_route -output_drc $build_dir/reports/route_drc.rpt -bottom_routing_layer $min_signal_layer \
-  -top_routing_layer $max_signal_layer -drc_report_iter_step 5 -verbose 1
+# Route on the global route's guides, within the routing layers of the library settings
+detailed_route -output_drc $build_dir/reports/route_drc.rpt -drc_report_iter_step 5 -verbose 1
 
 # Fail on violations the router left, keeping the database for inspection
 set violations 0

@@ -47,3 +47,18 @@ reason = "scan flops are swapped in before placement and stitched by location af
 
 [power]
 workload = "test=workload"
+
+# OKAY and SLVERR are the only responses, so bit 0 of each is always 0
+[[allow]]
+what = "constant_output"
+names = ["s_axil_bresp[0]", "s_axil_rresp[0]"]
+reason = "the slave answers only OKAY (00) and SLVERR (10)"
+
+# no register has a writable bit in these positions, so byte 1 and its strobe are never read
+[[allow]]
+what = "unread_input"
+names = ["s_axil_wdata[7]", "s_axil_wdata[8]", "s_axil_wdata[9]", "s_axil_wdata[10]", "s_axil_wdata[11]",
+         "s_axil_wdata[12]", "s_axil_wdata[13]", "s_axil_wdata[14]", "s_axil_wdata[15]", "s_axil_wdata[25]",
+         "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]",
+         "s_axil_wdata[31]", "s_axil_wstrb[1]"]
+reason = "reserved register bits: FRAME_SIZE uses bits 6:0 and 24:16, FRAME_START 5:0 and MBIST_CTRL bit 0"
