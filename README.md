@@ -8,43 +8,55 @@ survivors, and returns the vector, its SAD and the block class (text or
 graphics). It sustains one block per 128 cycles at 1.06 GHz. The block is
 implemented flat in ASAP7 with 8 lanes, 70,000 cells and 12 SRAM macros.
 
-![Placed layout](runs/layout.png)
+![Routed layout](runs/layout.png)
 
-The picture is the placed design of the run in `runs/003-placement.rst`.
+The picture is the routed and filled database of the first full sign-off,
+`runs/004-first-signoff.rst` (tables in orange, luma banks in green, cell
+density in blue, the M8 and M9 straps in red).
 
-**Status: not signed off.** The design is placed with scan chains stitched.
-The clock tree, routing and GDS stages are not yet complete, so no full
-`signoff run` has been made.
+**Status: not signed off.** The design is routed to GDS, and the first full
+`signoff run signoff/tonatiuh_ibc.toml` gave SIGNOFF FAIL with 22 checks
+passed and seven failed. Each miss stands in `signoff/pending` with its
+figure. Figures below come from that run (commit 4340772 and the
+databases its flow built) unless the row names another.
 
 ## Targets and results
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock, setup at SS, func | 943 ps | WNS -7.5 ps, TNS -15.3 ps after placement, ideal clocks | placement run, `runs/003-placement.rst` |
-| Hold at SS | 0 ps | +18.9 ps after placement, ideal clocks (FF corner not run) | same run |
-| Block period | at most 128 cycles | 116 cycles (`cycles_per_block`) | bench workload run, CI of commit 94e4ae5 |
-| Reconstructed block searchable | at most 24 cycles | 18 cycles inside the block (`U`), 14 at the ports (`update_visible_cycles`) | bench visibility run, same CI run |
+| Core clock, setup at SS, every mode | 943 ps, slack at least 0 | +5.8 ps, extracted parasitics | sign-off, `runs/004-first-signoff.rst` |
+| Hold at SS, TT, FF | slack at least 0 | +15.4, +8.6, -5.0 ps (one endpoint at FF) | sign-off, pending |
+| Block period | at most 128 cycles | 116 cycles (`cycles_per_block`) | bench workload run in sign-off |
+| Reconstructed block searchable | at most 24 cycles | 18 cycles inside the block (`U`), 14 at the ports (`update_visible_cycles`) | bench visibility run in sign-off |
 | Size | 48,000 cells planned | 70,025 cells after synthesis at 8 lanes; plan corrected to 70,000 | `runs/001-first-synthesis.rst` |
-| Outline | 1.4:1 | 226.8 x 162.0 um (1.400) | floorplan check, CI of commit 94e4ae5 |
-| Utilization | 53% | 51.2% at global placement, 52% after repair | floorplan check and placement run |
-| SLVT share | at most 32% of cells | 25.2% after placement | placement run |
-| Static IR drop at 1.25 x power-virus power | 3% per rail | not run | -- |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | `signoff` mutants at commit 5539548 |
-| Coverage | 90% lines and branches | 99.8% of lines, 99.1% of branches | `signoff` coverage at commit 5539548 |
+| Outline | 1.4:1 | 226.8 x 162.0 um (1.400) | floorplan check in CI |
+| Utilization | 53% | 53.8% (cells, taps and macros over the core) | sign-off placement |
+| SLVT share | at most 32% of cells | 25.2% after placement | `runs/003-placement.rst` |
+| Static IR drop at 1.25 x power-virus power | 3% per rail | 6.07% (VDD 4.85%, VSS 3.47% at the power itself, against 2.4%) | sign-off ir and goals, pending |
+| Power on the workload | -- | 74.7 mW, 46.7 mW of it in the SRAM models (estimate) | sign-off power |
+| Clock slew and port skew | 60 ps at TT; 5% of the period | 69.8 ps at 14 pins; 48.4 ps for 2 of 231 port registers | sign-off clocks, pending |
+| Slew | Liberty's 320 ps | 18 pins over, worst 428 ps | sign-off electrical, pending |
+| Netlist against RTL | proved | 152 registers pair wrongly by name (palette colour table) | sign-off rtl, pending |
+| Netlist against synthesis, structure, crossings | pass | pass | sign-off equiv, structure, crossings |
+| DRC and LVS | no marker | pass | sign-off drc, lvs |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | sign-off mutants |
+| Coverage | 90% lines and branches | 99.8% of lines, 99.1% of branches | sign-off coverage |
+| Bench on the netlists, MBIST included | pass | 24 of 24 (synthesized and final netlist, four starts each) | sign-off gatesim |
 | Scan shift through every chain | pass | 16 of 16 chains agree with the stitching report, on the placed netlist | `scripts/scan_shift.sh`, commit 6bb394d |
-| No control output unknown after reset | pass | pass on RTL in Icarus | `make reset-x`, commit 863e0cc |
-| MBIST on the final netlist | pass | not run (passes on RTL) | -- |
+| No control output unknown after reset | pass | pass on RTL in Icarus | `make reset-x` in CI |
+
+Timing paths through the SRAMs rest on their typical-only Liberty views,
+and the macro power on their models, so those figures are estimates.
 
 ## Open
 
-- Clock tree, routing, GDS and hand-off views (`make handoff` is not
-  written yet).
-- The full `signoff run signoff/tonatiuh_ibc.toml`, so no timing with
-  parasitics, no fast corner, no gate-level simulation, equivalence, power,
-  IR drop, DRC or LVS has been judged. `signoff/pending` is not written
-  until the first full run lists its misses.
-- The scan shift and the MBIST run on the final netlist, and the clock skew
-  and insertion report, which wait for the clock tree and routing.
+- The misses in `signoff/pending`: IR drop (the grid was sized before any
+  power figure), one hold endpoint at the fast corner, 18 slew pins, clock
+  slew and port skew, and the register names of the palette colour table.
+  `flow/eco.tcl` repairs slew and hold on the routed database; its first
+  run had not finished its routing when this was written.
+- The scan shift simulation has run on the placed netlist only, not on the
+  final one. Hand-off views (`make handoff`) are not written.
 - RTL freeze is not declared.
 - Four mutants survive. Each changes nothing that the design uses in the
   mutated netlist, so no test through the ports can catch it: the key of
@@ -74,6 +86,9 @@ The project needs these installed tools:
 make ci        # the test command: model tests, case check, bench and mutants, flow to global placement, early sign-off
 make synth     # synthesis at the slow corner, LANES=8 by default
 make place     # floorplan, power grid, scan, placement and repair
+make final     # clock tree, routing, fill and the final database
+make gds       # the GDS of the final database
+signoff run signoff/tonatiuh_ibc.toml   # the whole sign-off
 ```
 
 Results go to `build/tonatiuh_ibc/`, one database a stage. A stage reruns
@@ -90,6 +105,6 @@ when the content of its inputs changes.
 | `tests/cases/` | generated cases and the floorplan check's fault cases |
 | `constraints/` | SDC for the modes `func`, `shift` and `capture` |
 | `flow/` | Tcl flow, one script a stage |
-| `scripts/` | CI driver, floorplan check, clock report |
+| `scripts/` | CI driver, floorplan check, reset and scan simulations, clock report, bump points, layout picture |
 | `signoff/` | sign-off configuration and the locked limits |
 | `runs/` | run table, run records and the layout picture |
