@@ -19,7 +19,7 @@ define run_stage
 	@mkdir -p $(BUILD_DIR)/logs $(BUILD_DIR)/reports
 	@echo "== $(2)"
 	@$(1) > $(BUILD_DIR)/logs/$(2).log 2>&1 || { tail -40 $(BUILD_DIR)/logs/$(2).log; echo "$(2) failed, see $(BUILD_DIR)/logs/$(2).log"; exit 1; }
-	@grep -E '^( +[0-9]+ +[0-9-]+ +[a-z_0-9]+ +(tonatiuh_ibc|\(top\))|  [^ ]+ +fakeram[^ ]* |Cells| *SLVT|Swapped|Scan|Macro|  [0-9]+ pins|Constraints|Supplies|Clock|Crossing|Corner|Before|Routing|Wrote|wns|tns|worst slack|Design area)' $(BUILD_DIR)/logs/$(2).log || true
+	@grep -E '^( +[0-9]+ +[0-9-]+ +[a-z_0-9]+ +(tonatiuh_ibc|\(top\))|  [^ ]+ +fakeram[^ ]* |Cells| *SLVT|Swapped|Scan|Macro|  [0-9]+ pins|Constraints|Supplies|Clock|Crossing|Corner|Before|Hold|Routing|Wrote|wns|tns|worst slack|Design area)' $(BUILD_DIR)/logs/$(2).log || true
 endef
 
 # Write a stage's key, the hashes of its inputs, and touch it only when they change
@@ -30,7 +30,7 @@ define write_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: ci reset-x reset-x-fault synth floorplan grid global-place scan place cts global-route route fill final gds clock-report check-scan layout-picture ci-flow check-floorplan check-floorplan-faults FORCE
+.PHONY: ci eco scan-shift reset-x reset-x-fault synth floorplan grid global-place scan place cts global-route route fill final gds clock-report check-scan layout-picture ci-flow check-floorplan check-floorplan-faults FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -105,15 +105,23 @@ $(BUILD_DIR)/5_3_route.key: flow/route.tcl $(FLOW_COMMON) $(BUILD_DIR)/5_2_globa
 $(BUILD_DIR)/5_3_route.odb: $(BUILD_DIR)/5_3_route.key
 	$(call run_stage,$(OPENROAD) flow/route.tcl,5_3_route)
 
-# Filler cells
-$(BUILD_DIR)/5_4_fill.key: flow/fill.tcl $(FLOW_COMMON) $(BUILD_DIR)/5_3_route.odb FORCE
+# Parasitic extraction
+$(BUILD_DIR)/5_3_route.spef.key: flow/extract.tcl $(FLOW_COMMON) $(BUILD_DIR)/5_3_route.odb FORCE
+	$(call write_key)
+
+$(BUILD_DIR)/5_3_route.spef: $(BUILD_DIR)/5_3_route.spef.key
+	$(call run_stage,$(OPENROAD) flow/extract.tcl,5_3_extract)
+
+# Hold fixes by flavour swap, and filler cells
+$(BUILD_DIR)/5_4_fill.key: flow/fill.tcl $(CORNER_COMMON) $(BUILD_DIR)/5_3_route.odb $(BUILD_DIR)/5_3_route.spef FORCE
 	$(call write_key)
 
 $(BUILD_DIR)/5_4_fill.odb: $(BUILD_DIR)/5_4_fill.key
 	$(call run_stage,$(OPENROAD) flow/fill.tcl,5_4_fill)
 
-# Final database and DEF, then extracted timing
-$(BUILD_DIR)/6_final.key: flow/final.tcl scripts/clock_report.tcl $(CORNER_COMMON) $(BUILD_DIR)/5_4_fill.odb FORCE
+# Final database and DEF, and extracted timing
+$(BUILD_DIR)/6_final.key: flow/final.tcl scripts/clock_report.tcl $(CORNER_COMMON) $(BUILD_DIR)/5_4_fill.odb \
+    $(BUILD_DIR)/5_3_route.spef FORCE
 	$(call write_key)
 
 $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.key
@@ -176,3 +184,16 @@ reset-x-fault:
 	patch -s -p1 -d build/reset_x_fault < tests/cases/reset_x_fault.patch
 	! bash scripts/reset_x.sh build/reset_x_fault/rtl build/reset_x_fault
 	@echo "reset-x-fault: the check failed on the patched RTL, as it must"
+
+# ECO on the routed database: slew and hold repair with incremental routing
+eco: $(BUILD_DIR)/7_eco.odb
+
+$(BUILD_DIR)/7_eco.key: flow/eco.tcl $(CORNER_COMMON) $(BUILD_DIR)/6_final.odb FORCE
+	$(call write_key)
+
+$(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/7_eco.key
+	$(call run_stage,$(OPENROAD) flow/eco.tcl,7_eco)
+
+# Scan shift through every chain of the final netlist
+scan-shift: $(BUILD_DIR)/6_final.odb
+	bash scripts/scan_shift.sh $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/reports/scan_chains.txt build/scan_shift

@@ -2,11 +2,14 @@ First full sign-off
 ===================
 
 ``signoff run signoff/tonatiuh_ibc.toml -j 12`` on ``6_final.odb`` and
-``6_final.gds``, built by the flow of this commit from the RTL of commit
-7a4f4b0: clock tree, global route (no overflow, 17.5% of the routing
-resources used), detailed route (0 violations after 48 minutes on 8
-threads), a flavour swap of launching flops for hold, and fill. The run
-took 15 minutes.
+``6_final.gds``, built from the RTL of commit 7a4f4b0 by a working copy of the flow from
+between commits 6bb394d and 4340772 (the stage keys in the build folder
+hold its scripts' hashes). The committed flow adds an extraction stage and
+the hold swap in the fill stage, and has not yet rebuilt these databases.
+The stages were:
+clock tree, global route (no overflow, 17.5% of the routing resources
+used), detailed route (0 violations after 48 minutes on 8 threads), fill
+and the final database. The run took 15 minutes.
 
 .. code-block:: text
 
@@ -57,13 +60,23 @@ Diagnosis
   power is 2.0 W/mm2 over the die, above the plan's 1.5 W/mm2 estimate,
   and most of it is in the macro models. The drop map was not yet read
   beyond the worst points.
-* ``slack``: one hold miss of 5 ps at the fast corner into an SRAM data pin,
-  whose flop is already the slowest flavour, so the flavour swap in the
-  fill stage could not mend it.
+* ``slack``: one hold miss of 5 ps at the fast corner into an SRAM data pin.
+  The fill stage now swaps the launching flop of each fast-corner hold miss
+  to a slower flavour, which keeps every wire. A scratch build of the same
+  stages with that swap moved this flop from LVT to RVT and read +1.7 ps;
+  the committed databases have not been rebuilt with it.
 * ``electrical`` and ``clocks``: long nets in ``sig_update``, whose cells
   sit far from the east band where its pins are, and leaf clock buffers of
   the bank registers.
 
-Next: an ECO stage on the routed database (``flow/eco.tcl``: repair of slew
-and hold with incremental routing), then a grid with denser M8 and M9
-straps over the tables and banks, sized from this power figure.
+Next: rebuild from extraction with the hold swap, run the ECO stage on
+the routed database (``flow/eco.tcl``: slew and hold repair with
+incremental routing), then a grid with denser M8 and M9 straps over the
+tables and banks, sized from this power figure.
+
+The ECO's first run, on this database, first buffered every endpoint under
+a 15 ps hold margin (2,272 buffers, 8,463 nets to route again) and was
+stopped. With a 3 ps margin it added 15 slew buffers, resized one cell,
+added 6 hold buffers and left 77 nets to route again; its detailed route
+was still in its first pass, at 231 violations, when it was stopped to
+land this work.

@@ -1,0 +1,70 @@
+# tonatiuh_ibc ECO on the routed database: the slew and hold misses left at sign-off
+source [file join [file dirname [info script]] library.tcl]
+source $flow_dir/corners.tcl
+read_stage_corners 6_final.odb
+set ::clock_tree_built 1
+read_constraints
+
+# Read the extracted wires into both corners
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/6_final.spef
+}
+puts "Before the ECO"
+report_corners
+report_check_types -max_slew -violators
+
+# Record every cell's place, so that only new and resized cells move
+set before {}
+foreach inst [[ord::get_db_block] getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Take out the fillers and repair with the global router in incremental mode
+# The hold margin is small because sign-off found a single miss at the fast corner, and a wide
+# margin buffers thousands of endpoints that already pass.
+remove_fillers
+global_route -start_incremental
+repair_design
+repair_timing -hold -hold_margin 3
+detailed_placement
+
+# Drop the wires of every net whose cells were added, resized or moved, and route them again
+set touched {}
+foreach inst [[ord::get_db_block] getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list $master [$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+    dict set touched [$net getName] $net
+  }
+}
+dict for {name net} $touched {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+}
+puts "ECO: [dict size $touched] nets to route again"
+global_route -end_incremental
+detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+
+# Fill the rows again and connect the fillers
+set fillers {}
+foreach flavor $flavors {
+  lappend fillers FILLER_ASAP7_75t_[dict get $flavor_tags $flavor] FILLERxp5_ASAP7_75t_[dict get $flavor_tags $flavor]
+}
+filler_placement $fillers
+global_connect
+check_supplies
+
+set violations 0
+if {[file exists $build_dir/reports/eco_drc.rpt]} {
+  set channel [open $build_dir/reports/eco_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+puts "ECO routing: $violations violations left"
+write_def $build_dir/7_eco.def
+write_stage 7_eco.odb

@@ -17,8 +17,10 @@ density in blue, the M8 and M9 straps in red).
 **Status: not signed off.** The design is routed to GDS, and the first full
 `signoff run signoff/tonatiuh_ibc.toml` gave SIGNOFF FAIL with 22 checks
 passed and seven failed. Each miss stands in `signoff/pending` with its
-figure. Figures below come from that run (commit 4340772 and the
-databases its flow built) unless the row names another.
+figure. Figures below come from that run unless the row names another.
+Its databases were built from the RTL of commit 7a4f4b0 by a working copy
+of the flow that the committed flow has since extended (extraction stage,
+hold swap in the fill stage), and they have not been rebuilt with it.
 
 ## Targets and results
 
@@ -54,7 +56,7 @@ and the macro power on their models, so those figures are estimates.
   power figure), one hold endpoint at the fast corner, 18 slew pins, clock
   slew and port skew, and the register names of the palette colour table.
   `flow/eco.tcl` repairs slew and hold on the routed database; its first
-  run had not finished its routing when this was written.
+  run was stopped in its detailed route to land this work.
 - The scan shift simulation has run on the placed netlist only, not on the
   final one. Hand-off views (`make handoff`) are not written.
 - RTL freeze is not declared.
