@@ -197,3 +197,7 @@ $(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/7_eco.key
 # Scan shift through every chain of the final netlist
 scan-shift: $(BUILD_DIR)/6_final.odb
 	bash scripts/scan_shift.sh $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/reports/scan_chains.txt build/scan_shift
+
+# The README's test command: model, cases, function checks, reset check, the flow through global placement, early sign-off
+ci:
+	bash scripts/ci.sh
