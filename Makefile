@@ -198,6 +198,32 @@ $(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/7_eco.key
 scan-shift: $(BUILD_DIR)/6_final.odb
 	bash scripts/scan_shift.sh $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/reports/scan_chains.txt build/scan_shift
 
+# Floorplan and scan targets on the placed design
+check-floorplan: $(BUILD_DIR)/5_place.odb
+	CHECK_DB=$(BUILD_DIR)/5_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
+# Show that the floorplan check fails on each deliberate fault
+check-floorplan-faults: $(BUILD_DIR)/4_global_place.odb
+	@mkdir -p $(BUILD_DIR)/faults
+	@for fault in tests/cases/floorplan_fault_*.tcl; do \
+	  name=$$(basename $$fault .tcl); \
+	  echo "== $$name"; \
+	  FAULT_IN=$(BUILD_DIR)/4_global_place.odb FAULT_OUT=$(BUILD_DIR)/faults/$$name.odb \
+	    $(OPENROAD) $$fault > $(BUILD_DIR)/faults/$$name.log 2>&1 || { tail -20 $(BUILD_DIR)/faults/$$name.log; exit 1; }; \
+	  settings=$$(sed -n 's/^# settings: //p' $$fault); \
+	  if CHECK_DB=$(BUILD_DIR)/faults/$$name.odb CHECK_SETTINGS=$${settings:-flow/settings.tcl} \
+	      $(OPENROAD) scripts/check_floorplan.tcl > $(BUILD_DIR)/faults/$$name.check.log 2>&1; then \
+	    cat $(BUILD_DIR)/faults/$$name.check.log; echo "$$name: the check passed a faulty design"; exit 1; \
+	  fi; \
+	  expected=$$(sed -n 's/^# expect: //p' $$fault); \
+	  grep -q "^FAIL $$expected" $(BUILD_DIR)/faults/$$name.check.log || { cat $(BUILD_DIR)/faults/$$name.check.log; echo "$$name: no FAIL $$expected"; exit 1; }; \
+	  grep "^FAIL" $(BUILD_DIR)/faults/$$name.check.log; \
+	done
+
+# CI: the flow through global placement, its checks, and the floorplan check with its fault cases
+ci-flow: $(BUILD_DIR)/4_global_place.odb check-floorplan-faults
+	CHECK_DB=$(BUILD_DIR)/4_global_place.odb $(OPENROAD) scripts/check_floorplan.tcl
+
 # The README's test command: model, cases, function checks, reset check, the flow through global placement, early sign-off
 ci:
 	bash scripts/ci.sh
