@@ -11,7 +11,9 @@ Date        Commit   Stage reached        WNS      TNS       Hold            Ove
 2026-12-21  7a4f4b0  synthesis, 12 lanes  --       --        --              --        --   81,820  18,347 um2 (Yosys)  001-first-synthesis.rst
 2026-12-21  94e4ae5  synthesis, 8 lanes   --       --        --              --        --   70,025  16,900 um2 (Yosys)  001-first-synthesis.rst
 2026-12-21  6bb394d  placement            -7.5 ps  -15.3 ps  +18.9 ps ideal  --        --   71,097  18,176 um2          003-placement.rst
+2026-12-21  4340772  GDS, full sign-off   +5.8 ps  0         -5.0 ps at FF   0         0    78,242  10,218 um2 cells    004-first-signoff.rst
 ==========  =======  ===================  =======  ========  ==============  ========  ===  ======  ==================  =======================
 
 The bench and mutation runs that decided RTL changes are in
-``002-bench-on-yosys-reading.rst``.
+``002-bench-on-yosys-reading.rst``. ``signoff.csv`` holds the figures of
+the first full sign-off, written by ``signoff run --record``.

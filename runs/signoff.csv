@@ -1,0 +1,16 @@
+name,figure,value
+tonatiuh_ibc,bench_cycles_per_block,116
+tonatiuh_ibc,bench_update_visible_cycles,14
+tonatiuh_ibc,cell_area_um2,10217.8
+tonatiuh_ibc,core_area_um2,35080.6
+tonatiuh_ibc,die_area_um2,36741.6
+tonatiuh_ibc,excepted_endpoints,0
+tonatiuh_ibc,exceptions,6
+tonatiuh_ibc,hold_slack_ns,-0.005017
+tonatiuh_ibc,ir_drop_virus_pct,6.06845
+tonatiuh_ibc,period_ns,0.943
+tonatiuh_ibc,power_mw,74.6779
+tonatiuh_ibc,setup_slack_ns,0.005773
+tonatiuh_ibc,synth_cells,70013
+tonatiuh_ibc,timed_endpoints,57027
+tonatiuh_ibc,wire_length_um,466009

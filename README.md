@@ -44,7 +44,7 @@ hold swap in the fill stage), and they have not been rebuilt with it.
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20 | sign-off mutants |
 | Coverage | 90% lines and branches | 99.8% of lines, 99.1% of branches | sign-off coverage |
 | Bench on the netlists, MBIST included | pass | 24 of 24 (synthesized and final netlist, four starts each) | sign-off gatesim |
-| Scan shift through every chain | pass | 16 of 16 chains agree with the stitching report, on the placed netlist | `scripts/scan_shift.sh`, commit 6bb394d |
+| Scan shift through every chain | pass | 16 of 16 chains agree with the stitching report, on the final netlist | `scripts/scan_shift.sh` on `6_final.odb` |
 | No control output unknown after reset | pass | pass on RTL in Icarus | `make reset-x` in CI |
 
 Timing paths through the SRAMs rest on their typical-only Liberty views,
@@ -57,8 +57,7 @@ and the macro power on their models, so those figures are estimates.
   slew and port skew, and the register names of the palette colour table.
   `flow/eco.tcl` repairs slew and hold on the routed database; its first
   run was stopped in its detailed route to land this work.
-- The scan shift simulation has run on the placed netlist only, not on the
-  final one. Hand-off views (`make handoff`) are not written.
+- Hand-off views (`make handoff`) are not written.
 - RTL freeze is not declared.
 - Four mutants survive. Each changes nothing that the design uses in the
   mutated netlist, so no test through the ports can catch it: the key of
