@@ -11,6 +11,11 @@ read_slang -D SYNTHESIS --keep-hierarchy --ignore-assertions --top $design -G LA
 setattr -unset init
 hierarchy -check -top $design
 
+# Map arrays to registers word by word
+# Left to the memory passes, arrays written a word per lane are merged into wide words, and their registers lose the RTL's names.
+memory_collect
+memory_map
+
 # Build generic logic, keeping units apart
 synth -top $design -noabc -run :fine
 synth -top $design -noabc -run fine: -extra-map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
