@@ -345,6 +345,26 @@ The SRAM clock pins join the register tree after it is built. Clock gates
 (the kit's ICG, test enable from ``scan_en``) switch each lane, the SAD
 check, the palette classifier and the memory-test controller.
 
+The trees must meet these targets at the slow corner with extracted
+parasitics. Arrival is the late arrival of the rising edge at a register's
+clock pin. ``scripts/check_clocks.tcl`` holds the final clock report to
+them.
+
+===================================================  ==========
+Target                                               Limit
+===================================================  ==========
+Insertion delay at any register or SRAM              400 ps
+Spread of arrivals over the flops of one clock       94 ps
+SRAM mean arrival against the core clock flops'      30 ps
+``ctl_clk`` mean against ``core_clk`` mean at the    15 ps
+registers of the paths between them
+===================================================  ==========
+
+The spread is a tenth of the core period. It limits the hold buffers that
+the tree adds, because the port budgets and the sign-off's port skew limit
+bound only the port registers. The SRAMs must be clocked with their
+wrappers' registers, since their inputs need about 50 ps of hold.
+
 Test
 ----
 
@@ -396,8 +416,25 @@ Signals route on M1 to M7, and M8 and M9 carry power only.
 Power
 -----
 
-The grid has M1 and M2 rails, M5 and M6 straps, thin M7 straps and wide M8
-and M9 straps. M5 straps over the macros reach their M4 stripes.
+The grid is built by ``flow/grid.tcl``. M5 straps over the macros reach
+their M4 stripes. Each row of the table is one VDD strap and one VSS
+strap a pitch.
+
+=======  ===============  =========  ======  ===================================
+Layer    Use              Width      Pitch   Share of the layer for each rail
+=======  ===============  =========  ======  ===================================
+M1, M2   cell rails       0.018 um   row     --
+M5       straps           0.12 um    5.4 um  2%
+M6       straps           0.288 um   5.4 um  5%
+M7       straps           0.544 um   5.4 um  10%
+M8, M9   straps, power    1.8 um     5.6 um  32%
+=======  ===============  =========  ======  ===================================
+
+M8 and M9 were sized from the first full sign-off, where they carried four
+fifths of a 4.85% drop at 1.6 um straps and a 12.48 um pitch. M8 and M9
+have 0.4 ohm a square. A strap of 1.8 um stays below the width that needs
+two cuts, and 1.0 um is the spacing that wide parallel straps need. The
+derivation and the figures before and after are in ``runs/``.
 
 Supply enters from one array of bumps at a 50 um pitch over the block,
 with VDD and VSS alternating in a checkerboard. Each rail therefore has

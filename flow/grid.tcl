@@ -15,13 +15,16 @@ add_pdn_stripe -grid core -layer M2 -width 0.018 -followpins
 add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 
-# Thin M7 straps, which leave most M7 tracks to signals
-add_pdn_stripe -grid core -layer M7 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 1.0
+# M7 straps at the M6 pitch, in the widest width of the layer's table
+# Signals use few M7 tracks, and the first grid lost a tenth of its drop on thinner M7 straps.
+add_pdn_stripe -grid core -layer M7 -width 0.544 -spacing 0.096 -pitch 5.4 -offset 1.0
 
-# Wide M8 and M9 straps, power only
-# A pair repeats every quarter of the 50 um bump pitch, so every bump pad lands on straps of its own net.
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 4.64 -pitch 12.48 -offset 2.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 4.64 -pitch 12.48 -offset 2.0
+# Wide M8 and M9 straps over two thirds of each layer, power only
+# M8 and M9 carried four fifths of the first grid's drop. Straps of 1.8 um stay below the width that needs
+# two cuts, and 1.0 um is the spacing of wide parallel straps. Each 16 um bump pad then covers at least
+# two straps of its own net.
+add_pdn_stripe -grid core -layer M8 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 2.0
+add_pdn_stripe -grid core -layer M9 -width 1.8 -spacing 1.0 -pitch 5.6 -offset 2.0
 
 # Vias between the layers
 # V6 cuts from the default rule stand 34 nm apart and V8 cuts too close for the GDS check, so both get a wider cut pitch.
