@@ -30,7 +30,9 @@ set_wire_rc -clock -layer M5
 clock_tree_synthesis -root_buf $clock_buffer -buf_list $clock_buffer -sink_clustering_enable \
   -repair_clock_nets
 
-# Hang each SRAM on the nearest leaf buffer of the core clock tree that drives flops
+# Give each SRAM a clock buffer of its own beside the nearest leaf buffer that drives flops
+# The new buffer shares the leaf's input net, so the SRAM is clocked with the leaf's flops. Hung on the leaf's
+# output instead, two SRAMs on one leaf slowed its clock edge past the slew limit and made its flops late.
 # The clock gates sit on a tree of their own, whose leaves are left out.
 set leaves {}
 foreach inst [$block getInsts] {
@@ -45,6 +47,7 @@ foreach inst [$block getInsts] {
 if {![llength $leaves]} {
   error "the core clock tree has no leaf buffers"
 }
+set buffer_master [[ord::get_db] findMaster $clock_buffer]
 foreach pin $macro_clock_pins {
   set pin_box [$pin getBBox]
   set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
@@ -59,8 +62,19 @@ foreach pin $macro_clock_pins {
       set best $distance
     }
   }
-  $pin connect [[$nearest findITerm Y] getNet]
-  puts [format "  %-24s on %-24s %6.1f um away" [[$pin getInst] getName] [$nearest getName] \
+
+  # Place the buffer at the SRAM's clock pin and drive it from the leaf's input
+  set macro_name [[$pin getInst] getName]
+  set stem [string map {. _} [string map {.u_macro {}} $macro_name]]
+  set buffer [odb::dbInst_create $block $buffer_master clkbuf_macro_$stem]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  set macro_net [odb::dbNet_create $block clk_macro_$stem]
+  $macro_net setSigType CLOCK
+  [$buffer findITerm Y] connect $macro_net
+  $pin connect $macro_net
+  puts [format "  %-24s by %-24s beside %-24s %6.1f um away" $macro_name [$buffer getName] [$nearest getName] \
     [expr {double($best) / [$block getDefUnits]}]]
 }
 

@@ -44,6 +44,17 @@ echo "== four-state reset check on its fault case"
 make reset-x-fault > build/ci/reset_x_fault.log 2>&1
 record reset_x_fault $?
 
+# Show that the clock tree check fails on its fault case
+echo "== clock tree check on its fault case"
+tclsh scripts/check_clocks.tcl tests/cases/clock_report_fault.txt > build/ci/clocks_fault.log 2>&1
+code=$?
+if [ "$code" -eq 1 ] && [ "$(grep -c '^FAIL' build/ci/clocks_fault.log)" -eq 2 ]; then
+  record clocks_fault 0
+else
+  echo "the check passed its fault case or stopped another way (exit $code)" >> build/ci/clocks_fault.log
+  record clocks_fault 1
+fi
+
 # Run the flow through global placement with its own checks
 echo "== flow through global placement"
 make ci-flow > build/ci/flow.log 2>&1
