@@ -30,7 +30,7 @@ define write_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: ci eco scan-shift reset-x reset-x-fault synth floorplan grid global-place scan place cts global-route route fill final gds clock-report check-scan layout-picture ci-flow check-floorplan check-floorplan-faults FORCE
+.PHONY: ci eco scan-shift reset-x reset-x-fault synth floorplan grid global-place scan place cts global-route route fill final gds handoff clock-report check-scan layout-picture ci-flow check-floorplan check-floorplan-faults FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -154,6 +154,32 @@ route: $(BUILD_DIR)/5_3_route.odb
 fill: $(BUILD_DIR)/5_4_fill.odb
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
+
+# Hand-off views: layout, abstract, netlists, extracted wires, constraints, and a timing model a corner
+# Each model is written in a session that holds its corner alone, because with both loaded the fast
+# model takes the slow clock-to-output.
+HANDOFF_CORNERS := slow fast
+HANDOFF_MODELS = $(foreach corner,$(HANDOFF_CORNERS),$(BUILD_DIR)/handoff/$(DESIGN)_$(corner).lib)
+
+handoff: $(BUILD_DIR)/handoff/$(DESIGN).lef $(HANDOFF_MODELS)
+
+# The final stage copies the SPEF beside its database, so this rule only checks that it is there
+$(BUILD_DIR)/6_final.spef: $(BUILD_DIR)/6_final.odb
+	@test -f $@
+
+$(BUILD_DIR)/handoff.key: flow/handoff.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds \
+    $(BUILD_DIR)/6_final.spef FORCE
+	$(call write_key)
+
+$(BUILD_DIR)/handoff/$(DESIGN).lef: $(BUILD_DIR)/handoff.key
+	$(call run_stage,$(OPENROAD) flow/handoff.tcl,handoff)
+
+$(HANDOFF_CORNERS:%=$(BUILD_DIR)/handoff_%.key): $(BUILD_DIR)/handoff_%.key: flow/handoff_model.tcl $(FLOW_COMMON) $(CONSTRAINTS) \
+    $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef FORCE
+	$(call write_key,HANDOFF_CORNER=$*)
+
+$(HANDOFF_MODELS): $(BUILD_DIR)/handoff/$(DESIGN)_%.lib: $(BUILD_DIR)/handoff_%.key
+	$(call run_stage,HANDOFF_CORNER=$* $(OPENROAD) flow/handoff_model.tcl,handoff_$*)
 
 # Clock report on any stage database, such as make clock-report CLOCK_DB=5_3_route.odb
 CLOCK_DB ?= 6_final.odb
