@@ -22,7 +22,9 @@ puts "Before repair"
 report_corners
 
 # Repair slew and capacitance on routed parasitics
-repair_design
+# The margin covers the difference between global-route and extracted parasitics, which left
+# long nets over the slew limit at sign-off.
+repair_design -slew_margin 20 -cap_margin 20
 global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file $build_dir/reports/congestion_repair_design.rpt

@@ -71,4 +71,4 @@ set pin_layer_horizontal M4
 set pin_layer_vertical M5
 
 # Placement
-set place_density 0.60
+set place_density 0.50
