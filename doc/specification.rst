@@ -387,11 +387,21 @@ cycles. When it ends, the map is cleared because the macros then hold test
 patterns, ``mbist_done`` rises and ``mbist_fail`` gives the result. The
 per-macro result is in register ``MBIST_RESULT``.
 
+RTL freeze
+----------
+
+The RTL is frozen. The first full pass through the flow and the sign-off
+called for no change to it, so the freeze holds the RTL of the first
+sign-off. A later RTL change needs a reason from a report, a review or a
+failing test, written in its commit message.
+
 Floorplan
 ---------
 
 The core is landscape, 1.4 wide to 1 high, sized for 53% utilization from
-the first synthesis. The macros are not rotated, because their M4 power
+the first synthesis. The outline was fixed at RTL freeze: the die is
+229.824 x 164.160 um and the core 225.504 x 159.840 um, 2.16 um inside it.
+The floorplan check holds a placed design to this outline. The macros are not rotated, because their M4 power
 stripes and their pins, all on the west edge, follow the M4 direction.
 Mirrored (MY) macros face their unmirrored neighbours across a channel.
 

@@ -48,6 +48,13 @@ if {abs($ratio / 1.4 - 1) > 0.01 || $aspect_ratio != 1.4} {
 }
 verdict [format "outline %.3f x %.3f um, %.3f to 1" $width $height $ratio] $faults
 
+# Outline fixed at RTL freeze
+set faults {}
+if {abs($width - 229.824) > 0.001 || abs($height - 164.160) > 0.001} {
+  lappend faults [format "die %.3f x %.3f um, frozen at 229.824 x 164.160 um" $width $height]
+}
+verdict "frozen outline" $faults
+
 # Utilization, cells, taps and macros over the core, 53% within 4 points
 # The floorplan allows for the cells that the tree and hold repair add, so a placed design reads a point or two low.
 set used 0.0
