@@ -30,7 +30,7 @@ define write_key
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
 endef
 
-.PHONY: ci eco scan-shift reset-x reset-x-fault synth floorplan grid global-place scan place cts global-route route fill final gds handoff clock-report check-scan layout-picture ci-flow check-floorplan check-floorplan-faults FORCE
+.PHONY: ci eco signoff check-final scan-shift reset-x reset-x-fault synth floorplan grid global-place scan place cts global-route route fill final gds handoff clock-report check-scan layout-picture ci-flow check-floorplan check-floorplan-faults FORCE
 
 synth: $(BUILD_DIR)/1_synth.v
 floorplan: $(BUILD_DIR)/2_floorplan.odb
@@ -132,20 +132,20 @@ $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.key
 FLAVOR_TAGS := L R SL
 GDS_FILES = $(foreach tag,$(FLAVOR_TAGS),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-$(BUILD_DIR)/6_final.gds: $(BUILD_DIR)/6_final.odb
-	@echo "== 6_final.gds"
+$(BUILD_DIR)/6_final.gds $(BUILD_DIR)/7_eco.gds: $(BUILD_DIR)/%.gds: $(BUILD_DIR)/%.odb
+	@echo "== $*.gds"
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  --output $(BUILD_DIR)/klayout.lyt --reference-dir $(BUILD_DIR) \
 	  --lef-files $(FLOW_HOME)/platforms/asap7/lef/asap7_tech_1x_201209.lef \
 	    $(foreach tag,$(FLAVOR_TAGS),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
 	    $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef \
-	  > $(BUILD_DIR)/logs/6_final_gds.log 2>&1
-	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD_DIR)/6_final.def -rd in_files="$(GDS_FILES)" \
-	  -rd seal_file="" -rd out_file=$(BUILD_DIR)/6_final.tmp.gds -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
-	  -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD_DIR)/logs/6_final_gds.log 2>&1 \
-	  || { tail -20 $(BUILD_DIR)/logs/6_final_gds.log; exit 1; }
-	@grep -E '^\[(ERROR|WARNING)\]' $(BUILD_DIR)/logs/6_final_gds.log || true
-	@mv $(BUILD_DIR)/6_final.tmp.gds $@
+	  > $(BUILD_DIR)/logs/$*_gds.log 2>&1
+	@GDS_ALLOW_EMPTY='fakeram.*' klayout -zz -rd design_name=$(DESIGN) -rd in_def=$(BUILD_DIR)/$*.def -rd in_files="$(GDS_FILES)" \
+	  -rd seal_file="" -rd out_file=$(BUILD_DIR)/$*.tmp.gds -rd tech_file=$(BUILD_DIR)/klayout.lyt -rd layer_map="" \
+	  -r $(FLOW_HOME)/util/def2stream.py >> $(BUILD_DIR)/logs/$*_gds.log 2>&1 \
+	  || { tail -20 $(BUILD_DIR)/logs/$*_gds.log; exit 1; }
+	@grep -E '^\[(ERROR|WARNING)\]' $(BUILD_DIR)/logs/$*_gds.log || true
+	@mv $(BUILD_DIR)/$*.tmp.gds $@
 	@echo "Wrote $@"
 
 cts: $(BUILD_DIR)/5_1_cts.odb
@@ -155,6 +155,9 @@ fill: $(BUILD_DIR)/5_4_fill.odb
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
+# The database that sign-off and the hand-off views read: the final one after the ECO
+FINAL_STAGE ?= 7_eco
+
 # Hand-off views: layout, abstract, netlists, extracted wires, constraints, and a timing model a corner
 # Each model is written in a session that holds its corner alone, because with both loaded the fast
 # model takes the slow clock-to-output.
@@ -163,36 +166,36 @@ HANDOFF_MODELS = $(foreach corner,$(HANDOFF_CORNERS),$(BUILD_DIR)/handoff/$(DESI
 
 handoff: $(BUILD_DIR)/handoff/$(DESIGN).lef $(HANDOFF_MODELS)
 
-# The final stage copies the SPEF beside its database, so this rule only checks that it is there
-$(BUILD_DIR)/6_final.spef: $(BUILD_DIR)/6_final.odb
+# The final and ECO stages write the SPEF beside their database, so this rule only checks that it is there
+$(BUILD_DIR)/6_final.spef $(BUILD_DIR)/7_eco.spef: $(BUILD_DIR)/%.spef: $(BUILD_DIR)/%.odb
 	@test -f $@
 
-$(BUILD_DIR)/handoff.key: flow/handoff.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.gds \
-    $(BUILD_DIR)/6_final.spef FORCE
-	$(call write_key)
+$(BUILD_DIR)/handoff.key: flow/handoff.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(BUILD_DIR)/$(FINAL_STAGE).odb \
+    $(BUILD_DIR)/$(FINAL_STAGE).gds $(BUILD_DIR)/$(FINAL_STAGE).spef FORCE
+	$(call write_key,HANDOFF_STAGE=$(FINAL_STAGE))
 
 $(BUILD_DIR)/handoff/$(DESIGN).lef: $(BUILD_DIR)/handoff.key
-	$(call run_stage,$(OPENROAD) flow/handoff.tcl,handoff)
+	$(call run_stage,HANDOFF_STAGE=$(FINAL_STAGE) $(OPENROAD) flow/handoff.tcl,handoff)
 
 $(HANDOFF_CORNERS:%=$(BUILD_DIR)/handoff_%.key): $(BUILD_DIR)/handoff_%.key: flow/handoff_model.tcl $(FLOW_COMMON) $(CONSTRAINTS) \
-    $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef FORCE
-	$(call write_key,HANDOFF_CORNER=$*)
+    $(BUILD_DIR)/$(FINAL_STAGE).odb $(BUILD_DIR)/$(FINAL_STAGE).spef FORCE
+	$(call write_key,HANDOFF_CORNER=$* HANDOFF_STAGE=$(FINAL_STAGE))
 
 $(HANDOFF_MODELS): $(BUILD_DIR)/handoff/$(DESIGN)_%.lib: $(BUILD_DIR)/handoff_%.key
-	$(call run_stage,HANDOFF_CORNER=$* $(OPENROAD) flow/handoff_model.tcl,handoff_$*)
+	$(call run_stage,HANDOFF_CORNER=$* HANDOFF_STAGE=$(FINAL_STAGE) $(OPENROAD) flow/handoff_model.tcl,handoff_$*)
 
 # Clock report on any stage database, such as make clock-report CLOCK_DB=5_3_route.odb
-CLOCK_DB ?= 6_final.odb
+CLOCK_DB ?= $(FINAL_STAGE).odb
 clock-report:
 	CLOCK_DB=$(CLOCK_DB) CLOCK_REPORT=$(BUILD_DIR)/reports/clock_$(basename $(CLOCK_DB)).txt $(OPENROAD) scripts/clock_report.tcl
 
 # Trace the scan chains on a stage database against the stitching report
-SCAN_DB ?= 6_final.odb
+SCAN_DB ?= $(FINAL_STAGE).odb
 check-scan: $(BUILD_DIR)/$(SCAN_DB)
 	CHECK_DB=$(SCAN_DB) $(OPENROAD) tests/cases/scan_chain_trace.tcl
 
 # Layout picture from the final DEF, or from the placed database before there is one
-PICTURE_DEF ?= $(if $(wildcard $(BUILD_DIR)/6_final.def),$(BUILD_DIR)/6_final.def,$(BUILD_DIR)/5_place.def)
+PICTURE_DEF ?= $(if $(wildcard $(BUILD_DIR)/$(FINAL_STAGE).def),$(BUILD_DIR)/$(FINAL_STAGE).def,$(BUILD_DIR)/5_place.def)
 layout-picture: $(PICTURE_DEF)
 	klayout -zz -rd layout=$(PICTURE_DEF) -rd picture=runs/layout.png -r scripts/layout_picture.py
 
@@ -211,18 +214,29 @@ reset-x-fault:
 	! bash scripts/reset_x.sh build/reset_x_fault/rtl build/reset_x_fault
 	@echo "reset-x-fault: the check failed on the patched RTL, as it must"
 
-# ECO on the routed database: slew and hold repair with incremental routing
-eco: $(BUILD_DIR)/7_eco.odb
+# ECO on the routed database: slew, setup and hold repair with incremental routing, then its GDS
+eco: $(BUILD_DIR)/7_eco.gds
 
-$(BUILD_DIR)/7_eco.key: flow/eco.tcl $(CORNER_COMMON) $(BUILD_DIR)/6_final.odb FORCE
+$(BUILD_DIR)/7_eco.key: flow/eco.tcl scripts/clock_report.tcl $(CORNER_COMMON) $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef FORCE
 	$(call write_key)
 
 $(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/7_eco.key
 	$(call run_stage,$(OPENROAD) flow/eco.tcl,7_eco)
 
 # Scan shift through every chain of the final netlist
-scan-shift: $(BUILD_DIR)/6_final.odb
-	bash scripts/scan_shift.sh $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/reports/scan_chains.txt build/scan_shift
+scan-shift: $(BUILD_DIR)/$(FINAL_STAGE).odb
+	bash scripts/scan_shift.sh $(BUILD_DIR)/$(FINAL_STAGE).odb $(BUILD_DIR)/reports/scan_chains.txt build/scan_shift
+
+# Utilization, SLVT share and the other floorplan targets, and the clock tree targets, on the final database
+check-final: $(BUILD_DIR)/$(FINAL_STAGE).odb
+	CHECK_DB=$(BUILD_DIR)/$(FINAL_STAGE).odb $(OPENROAD) scripts/check_floorplan.tcl
+	tclsh scripts/check_clocks.tcl $(BUILD_DIR)/reports/eco_clock.txt
+
+# Everything from a clean checkout: the flow to the ECO's GDS, the hand-off views, the project's own checks
+# on the final netlist, and the whole sign-off with its figures recorded
+signoff: $(BUILD_DIR)/$(FINAL_STAGE).gds handoff
+	$(MAKE) scan-shift reset-x reset-x-fault check-final
+	signoff run signoff/tonatiuh_ibc.toml -j 12 --record runs/signoff.csv
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD_DIR)/5_place.odb

@@ -1,6 +1,7 @@
 # tonatiuh_ibc ECO on the routed database: the slew and hold misses left at sign-off
 source [file join [file dirname [info script]] library.tcl]
 source $flow_dir/corners.tcl
+source [file join [file dirname $flow_dir] scripts clock_report.tcl]
 read_stage_corners 6_final.odb
 set ::clock_tree_built 1
 read_constraints
@@ -25,6 +26,7 @@ foreach inst [[ord::get_db_block] getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design
+repair_timing -setup
 repair_timing -hold -hold_margin 3
 detailed_placement
 
@@ -68,3 +70,22 @@ if {[file exists $build_dir/reports/eco_drc.rpt]} {
 puts "ECO routing: $violations violations left"
 write_def $build_dir/7_eco.def
 write_stage 7_eco.odb
+
+# Extract the patched wires, after the database is written, because extraction drops the router's patches
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/7_eco.spef.tmp
+file rename -force $build_dir/7_eco.spef.tmp $build_dir/7_eco.spef
+puts "Wrote $build_dir/7_eco.spef"
+
+# Report the extracted timing after the ECO
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/7_eco.spef
+}
+puts "After the ECO"
+report_corners
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/eco_electrical.rpt
+report_checks -scenes slow -path_delay max -group_path_count 5 -format full_clock_expanded -fields {slew cap fanout} \
+  -digits 1 > $build_dir/reports/eco_setup.rpt
+report_checks -scenes fast -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 \
+  > $build_dir/reports/eco_hold.rpt
+clock_report $build_dir/reports/eco_clock.txt

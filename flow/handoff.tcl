@@ -1,13 +1,14 @@
 # tonatiuh_ibc hand-off views
 source [file join [file dirname [info script]] library.tcl]
-read_stage 6_final.odb
+set stage $::env(HANDOFF_STAGE)
+read_stage $stage.odb
 set handoff_dir $build_dir/handoff
 file mkdir $handoff_dir
 
 # Copy the layout and the extracted wires
-file copy -force $build_dir/6_final.gds $handoff_dir/$design.gds
+file copy -force $build_dir/$stage.gds $handoff_dir/$design.gds
 puts "Wrote $handoff_dir/$design.gds"
-file copy -force $build_dir/6_final.spef $handoff_dir/$design.spef
+file copy -force $build_dir/$stage.spef $handoff_dir/$design.spef
 puts "Wrote $handoff_dir/$design.spef"
 
 # Find the cells without signal pins, the fillers and taps
@@ -33,7 +34,7 @@ write_verilog -include_pwr_gnd $handoff_dir/${design}_supply.v
 puts "Wrote $handoff_dir/${design}_supply.v"
 
 # Read the extracted wires, so that each port budget refers to the register at the clock's mean arrival
-read_spef $build_dir/6_final.spef
+read_spef $build_dir/$stage.spef
 set ::clock_tree_built 1
 
 # Read the functional constraints and fail on any name that matches nothing

@@ -1,6 +1,7 @@
 # tonatiuh_ibc timing model of one corner
 source [file join [file dirname [info script]] library.tcl]
 set corner $::env(HANDOFF_CORNER)
+set stage $::env(HANDOFF_STAGE)
 
 # Read the corner's cell libraries and the typical SRAM views
 # The session holds one corner only: with two, write_timing_model gives the fast model the slow
@@ -16,8 +17,8 @@ foreach file [concat $cell_liberty_files $macro_liberty_files] {
   }
   read_liberty $file
 }
-read_db $build_dir/6_final.odb
-read_spef $build_dir/6_final.spef
+read_db $build_dir/$stage.odb
+read_spef $build_dir/$stage.spef
 
 # Copy the constraints without the ports' driving cell and load
 # write_timing_model counts the clock port's driving cell into every arc, about 25 ps, and the output

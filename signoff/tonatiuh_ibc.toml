@@ -9,14 +9,14 @@ patience = 4
 # the two clocks come from one source, ctl_clk divided by two outside the block
 related_clocks = [["core_clk", "ctl_clk"]]
 
-# the final database; -D stage=5_1_cts judges an earlier one while the design is not routed
+# the final database after the ECO; -D stage=6_final judges the one before it
 [vars]
-stage = "6_final"
+stage = "7_eco"
 
 [files]
 synth = "build/tonatiuh_ibc/1_synth.v"
 odb = "build/tonatiuh_ibc/$stage.odb"
-gds = "build/tonatiuh_ibc/6_final.gds"
+gds = "build/tonatiuh_ibc/$stage.gds"
 
 [[mode]]
 name = "func"
