@@ -70,6 +70,27 @@ reconstruction of the current CTU if you need it searched.
 Hand-off views
 --------------
 
-``make handoff`` is to build the GDS, LEF, Liberty, netlist, SPEF and SDC
-under ``build/tonatiuh_ibc/handoff``. The routing and hand-off stages are
-not yet written, so no view has been built yet.
+``make handoff`` writes the views of the final database (after the ECO
+stage) to ``build/tonatiuh_ibc/handoff``.
+
+==============================  ===============================================
+File                            Contents
+==============================  ===============================================
+``tonatiuh_ibc.gds``            layout, cells and SRAM abstracts merged
+``tonatiuh_ibc.lef``            abstract, every used layer covered, pins on the edges
+``tonatiuh_ibc.v``              netlist without fill and taps
+``tonatiuh_ibc_supply.v``       netlist of every cell with its VDD and VSS pins
+``tonatiuh_ibc.spef``           extracted wires
+``tonatiuh_ibc.sdc``            functional constraints, clocks propagated
+``tonatiuh_ibc_slow.lib``       timing model at SS (0.63 V, 100 C)
+``tonatiuh_ibc_fast.lib``       timing model at FF
+==============================  ===============================================
+
+Each model is written in a session that holds its own corner alone, and
+from constraints without the ports' driving cell and load, because you
+drive and load the ports yourself. Note these limits of the models. They
+carry no derate, so apply the 5% on-chip variation (and 10% on the SRAM
+paths) to the model cell at the top. Each clock-to-output arc is the
+latest path to its output, also in the fast model, where the earliest
+path is up to 17 ps sooner (``rec_ready``, ``vec_valid``, ``mbist_done``).
+Check hold at these outputs on the flat netlist and SPEF.
