@@ -25,8 +25,62 @@ foreach inst [[ord::get_db_block] getInsts] {
 # margin buffers thousands of endpoints that already pass.
 remove_fillers
 global_route -start_incremental
-repair_design
-repair_timing -setup
+
+# Buffer each register clock pin whose edge is slow, at the register
+# Timing repair after the tree can leave a register far from its leaf. A clock pin over 55 ps at the
+# slow corner reads about 50 ps at the typical one, against the 60 ps limit there.
+set clock_tag [dict get $flavor_tags [lindex $flavors 0]]
+set block [ord::get_db_block]
+set clock_fixes 0
+foreach pin [get_pins [all_registers -clock_pins]] {
+  set slew [get_property $pin slew_max]
+  if {$slew <= 55.0} continue
+  set name clock_sink_buffer_$clock_fixes
+  insert_buffer -load_pins [list $pin] -buffer_cell BUFx4f_ASAP7_75t_$clock_tag -buffer_name $name \
+    -net_name clock_sink_net_$clock_fixes
+  set register [sta::sta_to_db_inst [$pin instance]]
+  set buffer [[[[$register findITerm CLK] getNet] getFirstOutput] getInst]
+  $buffer setLocation {*}[$register getLocation]
+  puts [format "  %s: %.1f ps, buffered by %s" [get_full_name $pin] $slew [$buffer getName]]
+  incr clock_fixes
+}
+puts "Clock: $clock_fixes register clock pins buffered"
+
+# Give each driver of a net with a slow edge a cell of its own function and flavour, three times as strong or the strongest
+# repair_design in incremental mode left nets over the limit that the extracted wires show, driven by
+# single-strength inverters, so the drivers are sized from the extracted slews first.
+set strong {}
+foreach pin [get_pins -hierarchical *] {
+  if {[get_property $pin direction] ne "input" || [get_property $pin is_register_clock]} continue
+  if {[get_property $pin slew_max] <= 300.0} continue
+  set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
+  if {$driver eq ""} continue
+  set cell [get_cells -of_objects $driver]
+  dict set strong [get_full_name $cell] [list $cell [get_full_name $pin]]
+}
+dict for {name entry} $strong {
+  lassign $entry cell load
+  set inst [sta::sta_to_db_inst $cell]
+  set master [[$inst getMaster] getName]
+  if {![regexp {^([A-Z0-9]+)x(\d+)(f?)_ASAP7_75t_([A-Z]+)$} $master -> function drive suffix tag]} continue
+  set target ""
+  foreach candidate {2 3 4 5 6 8 11 13} {
+    if {$candidate <= $drive} continue
+    set found [[ord::get_db] findMaster ${function}x${candidate}${suffix}_ASAP7_75t_$tag]
+    if {$found eq "NULL"} continue
+    set target $found
+    if {$candidate >= 3 * $drive} break
+  }
+  if {$target eq ""} continue
+  $inst swapMaster $target
+  puts "  $name: $master to [$target getName], for $load"
+}
+puts "Slew: [dict size $strong] drivers of slow edges found"
+
+# Repair what remains, setup by sizing and flavour swaps only, then hold
+# Buffering and cloning on the routed database gave new cells whose wires came out long after routing.
+repair_design -slew_margin 20
+repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_pin_swap
 repair_timing -hold -hold_margin 3
 detailed_placement
 
