@@ -132,7 +132,7 @@ $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.key
 FLAVOR_TAGS := L R SL
 GDS_FILES = $(foreach tag,$(FLAVOR_TAGS),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-$(BUILD_DIR)/6_final.gds $(BUILD_DIR)/7_eco.gds: $(BUILD_DIR)/%.gds: $(BUILD_DIR)/%.odb
+$(BUILD_DIR)/6_final.gds $(BUILD_DIR)/7_eco.gds $(BUILD_DIR)/7_1_hold.gds: $(BUILD_DIR)/%.gds: $(BUILD_DIR)/%.odb
 	@echo "== $*.gds"
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  --output $(BUILD_DIR)/klayout.lyt --reference-dir $(BUILD_DIR) \
@@ -155,8 +155,8 @@ fill: $(BUILD_DIR)/5_4_fill.odb
 final: $(BUILD_DIR)/6_final.odb
 gds: $(BUILD_DIR)/6_final.gds
 
-# The database that sign-off and the hand-off views read: the final one after the ECO
-FINAL_STAGE ?= 7_eco
+# The database that sign-off and the hand-off views read: the final one after the ECO and its hold swaps
+FINAL_STAGE ?= 7_1_hold
 
 # Hand-off views: layout, abstract, netlists, extracted wires, constraints, and a timing model a corner
 # Each model is written in a session that holds its corner alone, because with both loaded the fast
@@ -167,7 +167,7 @@ HANDOFF_MODELS = $(foreach corner,$(HANDOFF_CORNERS),$(BUILD_DIR)/handoff/$(DESI
 handoff: $(BUILD_DIR)/handoff/$(DESIGN).lef $(HANDOFF_MODELS)
 
 # The final and ECO stages write the SPEF beside their database, so this rule only checks that it is there
-$(BUILD_DIR)/6_final.spef $(BUILD_DIR)/7_eco.spef: $(BUILD_DIR)/%.spef: $(BUILD_DIR)/%.odb
+$(BUILD_DIR)/6_final.spef $(BUILD_DIR)/7_eco.spef $(BUILD_DIR)/7_1_hold.spef: $(BUILD_DIR)/%.spef: $(BUILD_DIR)/%.odb
 	@test -f $@
 
 $(BUILD_DIR)/handoff.key: flow/handoff.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(BUILD_DIR)/$(FINAL_STAGE).odb \
@@ -214,14 +214,21 @@ reset-x-fault:
 	! bash scripts/reset_x.sh build/reset_x_fault/rtl build/reset_x_fault
 	@echo "reset-x-fault: the check failed on the patched RTL, as it must"
 
-# ECO on the routed database: slew, setup and hold repair with incremental routing, then its GDS
-eco: $(BUILD_DIR)/7_eco.gds
+# ECO on the routed database: slew, setup and hold repair with incremental routing, flavour swaps for
+# the hold misses that its routing leaves, then the GDS
+eco: $(BUILD_DIR)/7_1_hold.gds
 
 $(BUILD_DIR)/7_eco.key: flow/eco.tcl scripts/clock_report.tcl $(CORNER_COMMON) $(BUILD_DIR)/6_final.odb $(BUILD_DIR)/6_final.spef FORCE
 	$(call write_key)
 
 $(BUILD_DIR)/7_eco.odb: $(BUILD_DIR)/7_eco.key
 	$(call run_stage,$(OPENROAD) flow/eco.tcl,7_eco)
+
+$(BUILD_DIR)/7_1_hold.key: flow/eco_hold.tcl flow/hold_swap.tcl $(CORNER_COMMON) $(BUILD_DIR)/7_eco.odb $(BUILD_DIR)/7_eco.spef FORCE
+	$(call write_key)
+
+$(BUILD_DIR)/7_1_hold.odb: $(BUILD_DIR)/7_1_hold.key
+	$(call run_stage,$(OPENROAD) flow/eco_hold.tcl,7_1_hold)
 
 # Scan shift through every chain of the final netlist
 scan-shift: $(BUILD_DIR)/$(FINAL_STAGE).odb

@@ -9,9 +9,9 @@ patience = 4
 # the two clocks come from one source, ctl_clk divided by two outside the block
 related_clocks = [["core_clk", "ctl_clk"]]
 
-# the final database after the ECO; -D stage=6_final judges the one before it
+# the final database, after the ECO and its hold swaps; -D stage=6_final judges the one before the ECO
 [vars]
-stage = "7_eco"
+stage = "7_1_hold"
 
 [files]
 synth = "build/tonatiuh_ibc/1_synth.v"
