@@ -170,9 +170,13 @@ foreach net [$block getNets] {
   if {[$net getSigType] in {POWER GROUND}} continue
   set wire [$net getWire]
   if {$wire eq "NULL"} continue
-  foreach shape [$wire getShapes] {
-    if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] > $top_level} {
-      lappend faults "net [$net getName] is routed on [[$shape getTechLayer] getName]"
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[set opcode [$decoder next]] != $odb::dbWireDecoder_END_DECODE} {
+    if {$opcode ni [list $odb::dbWireDecoder_PATH $odb::dbWireDecoder_JUNCTION $odb::dbWireDecoder_SHORT]} continue
+    set layer [$decoder getLayer]
+    if {[$layer getRoutingLevel] > $top_level} {
+      lappend faults "net [$net getName] is routed on [$layer getName]"
       break
     }
   }
