@@ -243,7 +243,7 @@ check-final: $(BUILD_DIR)/$(FINAL_STAGE).odb
 # on the final netlist, and the whole sign-off with its figures recorded
 signoff: $(BUILD_DIR)/$(FINAL_STAGE).gds handoff
 	$(MAKE) scan-shift reset-x reset-x-fault check-final
-	signoff run signoff/tonatiuh_ibc.toml -j 12 --record runs/signoff.csv
+	signoff run signoff/tonatiuh_ibc.toml -j 12 --record
 
 # Floorplan and scan targets on the placed design
 check-floorplan: $(BUILD_DIR)/5_place.odb

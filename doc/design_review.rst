@@ -49,8 +49,8 @@ testbench run (``+test=NAME``) or flow step that covers it.
    * - R7
      - One feed point a bump reads 2.7% of drop at 1.6 W/mm2, over the 2.4% allowed
      - major
-     - feed points on the M9 straps under each landing pad, grid sized from the first placement's power by band
-     - sign-off IR run (not yet run)
+     - feed points on the M9 straps under each landing pad, grid sized from the first sign-off's power by band
+     - sign-off IR run: 4.85% on the first grid, 1.34% on the sized grid (runs/005-power-grid.rst, runs/006-second-pass.rst)
    * - R8
      - Unit estimates undercount the wrappers' input registers and the updater's storage
      - minor
