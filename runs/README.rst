@@ -5,15 +5,23 @@ One row for each run that decided something. Setup and hold are at the
 slow corner in ``func``; "ideal" means before the clock tree. Records of
 the runs are in the files named in the last column.
 
-==========  =======  ===================  =======  ========  ==============  ========  ===  ======  ==================  =======================
-Date        Commit   Stage reached        WNS      TNS       Hold            Overflow  DRC  Cells   Area                Record
-==========  =======  ===================  =======  ========  ==============  ========  ===  ======  ==================  =======================
-2026-12-21  7a4f4b0  synthesis, 12 lanes  --       --        --              --        --   81,820  18,347 um2 (Yosys)  001-first-synthesis.rst
-2026-12-21  94e4ae5  synthesis, 8 lanes   --       --        --              --        --   70,025  16,900 um2 (Yosys)  001-first-synthesis.rst
-2026-12-21  6bb394d  placement            -7.5 ps  -15.3 ps  +18.9 ps ideal  --        --   71,097  18,176 um2          003-placement.rst
-2026-12-21  4340772  GDS, full sign-off   +5.8 ps  0         -5.0 ps at FF   0         0    78,242  10,218 um2 cells    004-first-signoff.rst
-==========  =======  ===================  =======  ========  ==============  ========  ===  ======  ==================  =======================
+==========  =======  ===================  ========  ========  ==============  ========  ===  ======  ==================  =======================
+Date        Commit   Stage reached        WNS       TNS       Hold            Overflow  DRC  Cells   Area                Record
+==========  =======  ===================  ========  ========  ==============  ========  ===  ======  ==================  =======================
+2026-12-21  7a4f4b0  synthesis, 12 lanes  --        --        --              --        --   81,820  18,347 um2 (Yosys)  001-first-synthesis.rst
+2026-12-21  94e4ae5  synthesis, 8 lanes   --        --        --              --        --   70,025  16,900 um2 (Yosys)  001-first-synthesis.rst
+2026-12-21  6bb394d  placement            -7.5 ps   -15.3 ps  +18.9 ps ideal  --        --   71,097  18,176 um2          003-placement.rst
+2026-12-21  4340772  GDS, full sign-off   +5.8 ps   0         -5.0 ps at FF   0         0    78,242  10,218 um2 cells    004-first-signoff.rst
+2026-12-21  bd74043  grid on placement    --        --        --              --        --   --      --                  005-power-grid.rst
+2026-12-21  76f195a  global route         -4.9 ps   -160 ps   +8.8 ps at FF   0         --   --      19,118 um2          006-second-pass.rst
+2026-12-21  76f195a  detailed route       -27.8 ps  -45 ps    +2.4 ps at FF   0         0    79,844  19,118 um2          006-second-pass.rst
+2026-12-21  e290186  ECO, first run       -22.6 ps  -1749 ps  +3.4 ps at FF   0         0    --      --                  006-second-pass.rst
+2026-12-21  123eb97  ECO, second run      +4.5 ps   0         -3.3 ps at FF   0         0    79,896  10,465 um2 cells    006-second-pass.rst
+2026-12-21  b730d7a  sign-off, hold swap  +4.5 ps   0         +0.7 ps at FF   0         0    79,896  10,465 um2 cells    006-second-pass.rst
+==========  =======  ===================  ========  ========  ==============  ========  ===  ======  ==================  =======================
 
 The bench and mutation runs that decided RTL changes are in
 ``002-bench-on-yosys-reading.rst``. ``signoff.csv`` holds the figures of
-the first full sign-off, written by ``signoff run --record``.
+the last full sign-off, written by ``signoff run --record``. The flow's
+figures are its own timing on extracted wires; the sign-off rows are the
+sign-off command's.
