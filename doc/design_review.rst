@@ -70,7 +70,7 @@ testbench run (``+test=NAME``) or flow step that covers it.
      - Each rail on its own 50 um bump array, offset by 25 um, gives twice the bumps that a 50 um pitch allows
      - major
      - one 50 um array with VDD and VSS in a checkerboard; IR fed from those positions only
-     - sign-off IR run (not yet run)
+     - sign-off IR run fed from the checkerboard's pads (signoff/bumps.toml): 1.34% (runs/006-second-pass.rst)
    * - S3
      - Skew between the ``clk`` and ``ctl_clk`` pins is unbounded, so a path across the domains can pass hold in the block and fail on the chip
      - major
