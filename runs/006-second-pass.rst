@@ -147,5 +147,10 @@ The worst points are now on the north edge, VDD 7.87 mV at ``hold3056``
 161.5) um, above the top row of bumps at y = 157 um. Timing is met with
 this grid (setup +4.5 ps, hold +0.7 ps).
 
+``signoff run signoff/tonatiuh_ibc.toml -j 12 --release`` on the same
+databases, at commit 206889b, then gave ``SIGNOFF PASS tonatiuh_ibc: 29
+passed; not applicable: frozen, antenna, rebuilt, levels, faults``, with
+the figures within 2% of ``signoff.csv``.
+
 Not run: a rebuild from a clean checkout. The stages were made one after
 another during this work; their keys equal the content of commit b730d7a.

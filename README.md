@@ -17,7 +17,9 @@ density in blue, the M8 and M9 straps in red).
 
 **Status: signed off.** `make signoff` on commit b730d7a gave SIGNOFF
 PASS: 28 checks passed, and frozen, antenna, rebuilt, levels, faults and
-record were not applicable. The project's own checks passed too. The RTL
+record were not applicable. The project's own checks passed too. A later
+`signoff run --release` on the same databases gave SIGNOFF PASS with 29
+checks, the record of `runs/signoff.csv` among them. The RTL
 is frozen, with the outline 229.824 x 164.160 um. That run used a build
 folder whose stages were made during this work from the same file
 contents: make found every stage key current and rebuilt nothing before
