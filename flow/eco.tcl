@@ -127,7 +127,49 @@ dict for {name net} $touched {
 }
 puts "ECO: [dict size $touched] nets to route again"
 global_route -end_incremental
-detailed_route -output_drc $build_dir/reports/eco_drc.rpt -verbose 1
+
+# Route the dropped nets, and route again where the router stops on a pin without an access point
+# On a routed database the router can stop in an optimization pass with DRT-1231 on a pin whose net
+# and cell the ECO did not touch (runs/011-release-rebuild.rst). The wires of every net on that pin's
+# cell, its clock pin's aside, are then dropped too, and the route is run again; a stop on the same pin twice, or on any
+# other error, fails the stage.
+proc eco_detailed_route {} {
+  detailed_route -output_drc $::build_dir/reports/eco_drc.rpt -verbose 1
+}
+set route_attempts 0
+set route_reset_pins {}
+while 1 {
+  incr route_attempts
+  set route_log ""
+  if {![catch {tee -variable route_log eco_detailed_route} message]} {
+    break
+  }
+  if {![regexp {\[ERROR DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $route_log -> inst_name term_name]} {
+    error "ECO detailed route stopped: $message"
+  }
+  if {"$inst_name/$term_name" in $route_reset_pins || $route_attempts >= 5} {
+    error "ECO detailed route stopped on $inst_name/$term_name after $route_attempts attempts (pins reset: $route_reset_pins)"
+  }
+  lappend route_reset_pins "$inst_name/$term_name"
+  set inst [[ord::get_db_block] findInst $inst_name]
+  if {$inst eq "NULL"} {
+    error "ECO detailed route stopped on $inst_name/$term_name, and no cell of that name is in the database"
+  }
+  set dropped {}
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+    if {[[$iterm getMTerm] getSigType] eq "CLOCK" || [$iterm isClocked]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    lappend dropped [$net getName]
+  }
+  puts "ECO: route attempt $route_attempts stopped on $inst_name/$term_name without an access point;\
+    wires of [llength $dropped] nets on that cell dropped ([join $dropped {, }]), routing again"
+}
+puts "ECO: detailed route done in $route_attempts attempts, pins reset: [expr {[llength $route_reset_pins] ? [join $route_reset_pins {, }] : {none}}]"
 
 # Fill the rows again and connect the fillers
 set fillers {}
