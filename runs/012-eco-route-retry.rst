@@ -1,0 +1,62 @@
+ECO route retry on DRT-1231
+===========================
+
+The release rebuild of ``v1.0`` stopped in the ECO stage's detailed
+route with ``[ERROR DRT-1231] Pin u_search_ctl.held_cm_high\[2\]$_DFFE_PP_/SI
+does not have access point``, in the second optimization iteration, on a
+flop whose cell, neighbours and nets the ECO had not touched
+(``011-release-rebuild.rst``). Commit 5c69e7a makes ``flow/eco.tcl`` run
+the route under ``tee``; on DRT-1231 it drops the wires of every signal
+net on the named cell (its clock pin's net aside) and routes again, up
+to five attempts. The same pin twice, or any other error, still fails
+the stage.
+
+Probe
+-----
+
+A diagnostic copy of ``flow/eco.tcl`` (not in the repository) had
+written the ECO's database just before the route, after the repair,
+``detailed_placement``, the dropping of the 326 touched nets' wires and
+``global_route -end_incremental``, from the release rebuild's
+``6_final.odb``. The route block of ``flow/eco.tcl`` at 5c69e7a was run
+on that database alone, at 8 threads, without the Liberty views (the
+router needs none).
+
+Results
+-------
+
+=========================  ==============================================================
+First attempt              stopped with DRT-1231 on the same pin, in the same (second)
+                           optimization iteration, after the same counts as the release
+                           rebuild (981 violations after the initial pass, 127 after the
+                           first iteration, 111 when it stopped): the stop follows from
+                           the database, not from the run
+Nets dropped               4, the signal nets of ``u_search_ctl.held_cm_high\[2\]$_DFFE_PP_``
+                           (``_039500_``, ``_041176_``, ``net1374``, ``_039645_``)
+Second attempt             ran to its end without a stop: 45.8 min, 64 optimization
+                           iterations, peak 30.0 GB, 535,908 um of wire
+Violations left            111: 79 metal spacing, 19 cut spacing table (V4, V5), 6 shorts,
+                           6 end-of-line keep-out, 1 end-of-line spacing; 111 from the
+                           fourth iteration on
+=========================  ==============================================================
+
+The loop in ``flow/eco.tcl`` does what it was written for: the route no
+longer stops on the pin. The stage would still fail, since the route
+leaves 111 violations. The first attempt had the same 111 in its second
+iteration before it stopped, so they are not caused by the retry.
+
+Reading ``reports/eco_drc.rpt`` against the pre-route database: the 111
+violations name 70 nets. 54 of them still had their wires when the route
+began, so the ECO had not dropped them; 16 had been dropped. 33 are clock
+nets, 31 of those with the tree's non-default rules (the ``clknet_0_``
+roots, the ``ctl_clk_delayed_`` root delay chain, the lanes' gated
+clocks); 76 of the 111 violations involve a clock net and 46 involve VDD
+or VSS, mostly on M1 and M2. The routed database that the route began from
+(``6_final.odb``) had no violations, and the clean rebuild's ECO
+(``008-clean-rebuild.rst``) routed clean. Why the router finds and cannot
+mend violations on clock wires that it did not drop is not known; it was
+not read further in this run.
+
+Not done: the rest of the ECO stage (fill, extraction, timing), the hold
+stage and sign-off were not run on the probe's result, since with 111
+violations the stage fails.
