@@ -41,9 +41,11 @@ Violations left            111: 79 metal spacing, 19 cut spacing table (V4, V5),
 =========================  ==============================================================
 
 The loop in ``flow/eco.tcl`` does what it was written for: the route no
-longer stops on the pin. The stage would still fail, since the route
-leaves 111 violations. The first attempt had the same 111 in its second
-iteration before it stopped, so they are not caused by the retry.
+longer stops on the pin. The route leaves 111 of the router's own
+markers; the first attempt had the same 111 in its second iteration
+before it stopped, so they are not caused by the retry. The ECO stage
+does not fail on the router's markers (the route stage does); sign-off's
+``routing`` and ``drc`` checks judge the layout.
 
 Reading ``reports/eco_drc.rpt`` against the pre-route database: the 111
 violations name 70 nets. 54 of them still had their wires when the route
@@ -57,6 +59,29 @@ or VSS, mostly on M1 and M2. The routed database that the route began from
 mend violations on clock wires that it did not drop is not known; it was
 not read further in this run.
 
-Not done: the rest of the ECO stage (fill, extraction, timing), the hold
-stage and sign-off were not run on the probe's result, since with 111
-violations the stage fails.
+Sign-off on the probe's layout
+------------------------------
+
+The probe's routed database was filled (``filler_placement`` with the
+flow's filler cells, ``global_connect``), written as stage ``7_eco`` in a
+scratch build folder, and streamed to GDS with the commands of the
+Makefile's GDS rule. ``signoff run signoff/tonatiuh_ibc.toml --only
+routing,drc -D stage=7_eco`` in a clone of 5187ce4 gave::
+
+    PASS  drc          3 of 3 items passed, 839 s
+            note: the deck ran on 79 of the die's 391 windows; --seed draws others
+    PASS  routing      6 of 6 items passed, 965 s
+            note: nets with a non-default rule were held to the LEF's spacing, not to that rule's
+    SIGNOFF PARTIAL tonatiuh_ibc (not signed off): 2 passed
+
+So sign-off's router check, run afresh with the technology LEF's rules,
+found no marker where the ECO's route left 111. Its note says that nets
+with a non-default rule are held to the LEF's spacing; 76 of the 111
+markers name a clock net under the tree's double-spacing rule, which
+would account for those 76 if the router held the rule there; that was
+not checked marker by marker. The other 35 were not read one by one.
+
+Not done: the rest of the ECO stage (extraction, timing), the hold stage
+and the other sign-off checks were not run on the probe's layout, so it
+is not known whether the v1.0 rebuild would have signed off with this
+loop. The next full run from a fresh clone is the test.

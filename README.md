@@ -87,9 +87,11 @@ fault case, a key bit inverted on a slot that is used, failed in one step.
   iteration of its incremental route, whose cause is not known
   (`runs/011-release-rebuild.rst`). Since commit 5c69e7a the ECO stage
   drops the wires of the named cell's nets and routes again; on the
-  stopped run's pre-route database that got past the stop, but the route
-  left 111 violations, 76 of them on clock wires that the ECO had not
-  dropped, so that ECO stage would still fail (`runs/012-eco-route-retry.rst`). The run diverged at the place stage,
+  stopped run's pre-route database that got past the stop, and sign-off's
+  `routing` and `drc` checks passed on the result, though the router left
+  111 markers of its own, 76 on clock wires under the tree's
+  double-spacing rule (`runs/012-eco-route-retry.rst`). Timing and the
+  other checks were not run on it. The run diverged at the place stage,
   where `optimize_mirroring` orders ties by memory address; since commit
   1ee272c the mirroring runs in a process of its own, and the place and
   tree stages have repeated byte for byte in two runs each. The later
