@@ -24,6 +24,10 @@ scan                   0.4 min     --          --         --
 placement, mirroring   11.5 min    --          --         --         ``5_place.odb`` byte for byte the clean rebuild's
 clock tree, mirroring  20.6 min    -12.6 ps    +16.6 ps   +9.3 ps    ``5_1_cts.odb`` byte for byte the trial's; 1,835 hold buffers
 global route           29.5 min    -4.1 ps     +19.2 ps   +10.0 ps   655,627 um, no overflow, 168 hold buffers
+detailed route         ~80 min     --          --         --         0 violations, 535,855 um; 100.9 min with 21 min held
+extraction, fill       8.5 min     -12.0 ps    +13.2 ps   -0.6 ps    no launching flop swapped
+final database         2.5 min     -12.0 ps    +13.2 ps   -0.6 ps    76,204 cells placed without fill and taps
+ECO                    --          --          --         --         started at 18:36; did not end before the session
 =====================  ==========  ==========  =========  =========  =============================================
 
 Setup and hold are the flow's own figures at the end of each stage
@@ -45,3 +49,16 @@ What repeated
   from both databases are identical; the two ``.odb`` files differ by 8
   bytes, outside what the DEF and the guides carry. Hold buffers: 1,835 at
   the tree stage and 168 at global route, 2,003 in all, as in the trial.
+
+After detailed route
+--------------------
+
+The detailed route ended with no violations. On the extracted wires the
+worst setup path runs from ``u_sad_check.src_row[0]`` to
+``u_sad_check.source_row[22]`` (-12.0 ps, TNS -14.8 ps, three paths
+below zero), and the one hold miss at FF is from the ``scan_in[14]``
+port to ``u_sig_update.column_sum[1][10]`` (-0.6 ps). The clean rebuild
+(``008-clean-rebuild.rst``) left detailed route at +2.5 ps and +0.3 ps,
+the v1.0 release rebuild (``011-release-rebuild.rst``) at -7.4 ps and
+-4.3 ps; the ECO stage is there to mend such misses, and it was not
+reached in full here. The paths were not read further in this run.
