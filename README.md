@@ -103,8 +103,11 @@ fault case, a key bit inverted on a slot that is used, failed in one step.
   c95a957 the tree stage regroups each scan chain by clock leaf before
   hold repair, which in a trial to global route took the hold buffers
   from 3,003 to 2,003, 444 of them on scan inputs against 1,217
-  (`runs/010-scan-regroup.rst`). That change has not yet been through a
-  full rebuild and sign-off. What remains sits on register paths between
+  (`runs/010-scan-regroup.rst`). A fresh clone of 5c69e7a gave the same
+  to global route and routed clean, with -12.0 ps setup and -0.6 ps FF
+  hold before the ECO (`runs/013-rebuild-5c69e7a.rst`); that run ended
+  in the ECO stage with the session, so the change has not been through
+  sign-off. What remains sits on register paths between
   leaves, whose clock paths part high in a tree with 53 to 65 ps of
   spread; splitting the most loaded branches made the tree worse and was
   dropped.
