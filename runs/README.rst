@@ -31,6 +31,7 @@ Date        Commit   Stage reached        WNS       TNS       Hold            Ov
 2026-12-22  5c69e7a  ECO route, probe     --        --        --              --        0    --      --                  012-eco-route-retry.rst
 2026-12-22  5c69e7a  global route         -4.1 ps   -41.1 ps  +10.0 ps at FF  0         --   --      18,836 um2          013-rebuild-5c69e7a.rst
 2026-12-22  5c69e7a  detailed route       -12.0 ps  -14.8 ps  -0.6 ps at FF   0         0    76,204  --                  013-rebuild-5c69e7a.rst
+2026-12-22  3dec400  global route, trial  -1.3 ps   -4.0 ps   +6.8 ps at FF   0         --   --      18,848 um2          014-branch-sizing.rst
 ==========  =======  ===================  ========  ========  ==============  ========  ===  ======  ==================  =======================
 
 The bench and mutation runs that decided RTL changes are in
