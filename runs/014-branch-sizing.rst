@@ -1,5 +1,5 @@
 Register tree branches sized for skew, dropped
-=============================================
+==============================================
 
 The hold buffers that remain after the scan regroup
 (``010-scan-regroup.rst``) sit mostly on register paths between clock

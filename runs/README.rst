@@ -32,12 +32,16 @@ Date        Commit   Stage reached        WNS       TNS       Hold            Ov
 2026-12-22  5c69e7a  global route         -4.1 ps   -41.1 ps  +10.0 ps at FF  0         --   --      18,836 um2          013-rebuild-5c69e7a.rst
 2026-12-22  5c69e7a  detailed route       -12.0 ps  -14.8 ps  -0.6 ps at FF   0         0    76,204  --                  013-rebuild-5c69e7a.rst
 2026-12-22  3dec400  global route, trial  -1.3 ps   -4.0 ps   +6.8 ps at FF   0         --   --      18,848 um2          014-branch-sizing.rst
+2026-12-22  3dec400  global route         -4.1 ps   -41.1 ps  +10.0 ps at FF  0         --   --      18,836 um2          015-rebuild-3dec400.rst
+2026-12-22  3dec400  detailed route       -12.0 ps  -14.8 ps  -0.6 ps at FF   0         0    76,204  --                  015-rebuild-3dec400.rst
+2026-12-22  3dec400  sign-off, fresh      +5.9 ps   0         +3.7 ps at FF   0         0    76,259  10,186 um2 cells    015-rebuild-3dec400.rst
 ==========  =======  ===================  ========  ========  ==============  ========  ===  ======  ==================  =======================
 
 The bench and mutation runs that decided RTL changes are in
 ``002-bench-on-yosys-reading.rst``, and the IR hot-spot record of the
-clean rebuild in ``009-ir-hot-spots.rst``. ``signoff.csv`` holds the
-figures of the clean rebuild's sign-off, written by ``signoff run
---record``. The flow's
+clean rebuild in ``009-ir-hot-spots.rst``, and that of the fresh-clone
+run at 3dec400 in ``016-ir-hot-spots.rst``. ``signoff.csv`` holds the
+figures of the sign-off of the fresh-clone run at 3dec400, written by
+``signoff run --record``. The flow's
 figures are its own timing on extracted wires; the sign-off rows are the
 sign-off command's.

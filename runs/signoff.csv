@@ -1,16 +1,16 @@
 name,figure,value
 tonatiuh_ibc,bench_cycles_per_block,116
 tonatiuh_ibc,bench_update_visible_cycles,14
-tonatiuh_ibc,cell_area_um2,10267.8
+tonatiuh_ibc,cell_area_um2,10185.8
 tonatiuh_ibc,core_area_um2,36044.6
 tonatiuh_ibc,die_area_um2,37727.9
 tonatiuh_ibc,excepted_endpoints,0
 tonatiuh_ibc,exceptions,6
-tonatiuh_ibc,hold_slack_ns,0.003018
+tonatiuh_ibc,hold_slack_ns,0.003669
 tonatiuh_ibc,ir_drop_virus_pct,1.49881
 tonatiuh_ibc,period_ns,0.943
-tonatiuh_ibc,power_mw,75.4188
-tonatiuh_ibc,setup_slack_ns,0.0049
+tonatiuh_ibc,power_mw,75.3533
+tonatiuh_ibc,setup_slack_ns,0.005866
 tonatiuh_ibc,synth_cells,70913
 tonatiuh_ibc,timed_endpoints,57009
-tonatiuh_ibc,wire_length_um,536000
+tonatiuh_ibc,wire_length_um,535619

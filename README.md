@@ -11,45 +11,42 @@ and 12 SRAM macros.
 
 ![Routed layout](runs/layout.png)
 
-The picture is the released database, the final database of the clean
-rebuild (`runs/008-clean-rebuild.rst`): tables in orange, luma banks in
-green, cell density in blue, the M8 and M9 straps in red.
+The picture is the released database, the final database of the
+fresh-clone run at commit 3dec400 (`runs/015-rebuild-3dec400.rst`):
+tables in orange, luma banks in green, cell density in blue, the M8 and
+M9 straps in red.
 
-**Status: signed off on the clean rebuild; release 1.0 not yet shown to
-rebuild from a fresh clone.** The clean rebuild
-(`runs/008-clean-rebuild.rst`) gave SIGNOFF PASS on the ECO database of
-a fresh clone: 28 checks passed, with the lock compared, and frozen,
-antenna, rebuilt, levels, faults and record not applicable. Every project
-check passed on it. The flow ran from synthesis to the final database at
-commit f282c81 and, after a fix to the ECO script, from the ECO stage on at
-commit 8336d43, whose other stage inputs are the same. Figures below come
-from that sign-off run (`runs/signoff.csv`) unless the row names another
-source. One uninterrupted `make signoff` from a fresh clone of `v1.0`
-(`runs/011-release-rebuild.rst`) left the clean rebuild by one mirrored
-cell at placement, ended detailed routing at -7.4 ps of setup and -4.3 ps
-of hold at FF, and stopped in the ECO stage's router (Open).
+**Status: signed off from a fresh clone; release 1.1.** One `make
+signoff` in a fresh clone of commit 3dec400, with an empty `build/`,
+rebuilt the design from synthesis to the hand-off views in 4 hours 50
+minutes and gave SIGNOFF PASS (`runs/015-rebuild-3dec400.rst`): 28
+checks passed, with the lock compared, and frozen, antenna, rebuilt,
+levels, faults and record not applicable. Every project check that the
+target runs passed on it, and each fault case failed as it must. Figures
+below come from that sign-off run (`runs/signoff.csv`) unless the row
+names another source. Commit 3dec400 is tagged `v1.1`.
 
 ## Targets and results
 
-Every row comes from the clean rebuild, run `runs/008-clean-rebuild.rst`
-(flow at commits f282c81 and 8336d43, sign-off at 8336d43), except the
-mutant proofs, run at commit 1ce9d5c.
+Every row comes from the fresh-clone run at commit 3dec400
+(`runs/015-rebuild-3dec400.rst`), except the mutant proofs, run at
+commit 1ce9d5c, and the first synthesis.
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
-| Core clock, setup at SS, every mode | 943 ps, slack at least 0 | +4.9 ps (`func`, `capture`), +1979 ps (`shift`), extracted parasitics, 5% OCV | sign-off slack |
-| Hold at SS, TT, FF, every mode | slack at least 0 | +13.9, +10.1, +3.0 ps | sign-off slack |
+| Core clock, setup at SS, every mode | 943 ps, slack at least 0 | +5.9 ps (`func`, `capture`), +1987 ps (`shift`), extracted parasitics, 5% OCV | sign-off slack |
+| Hold at SS, TT, FF, every mode | slack at least 0 | +12.7, +10.0, +3.7 ps | sign-off slack |
 | Block period | at most 128 cycles | 116 cycles (`cycles_per_block`) | bench workload run in sign-off |
 | Reconstructed block searchable | at most 24 cycles | 14 cycles at the ports (`update_visible_cycles`) | bench visibility run in sign-off |
-| Size | 48,000 cells planned | 70,913 cells after synthesis at 8 lanes, 77,325 placed | sign-off size, `runs/001-first-synthesis.rst`, `runs/008-clean-rebuild.rst` |
+| Size | 48,000 cells planned | 70,913 cells after synthesis at 8 lanes, 76,259 placed without fill and taps | sign-off size, `runs/001-first-synthesis.rst`, `runs/015-rebuild-3dec400.rst` |
 | Outline | 1.4:1, fixed at RTL freeze, `die_area_um2` at most 37,728 um2 | 229.824 x 164.160 um (1.400), 37,728 um2 | sign-off goals, floorplan check |
-| Utilization | 53% | 52.5% (cells, taps and macros over the core) | `make check-final` |
-| SLVT share | at most 32% of cells | 21.8% of the cells | `make check-final` |
-| Static IR drop at 1.25 x power-virus power | 3% per rail | 1.50% (VDD 1.07%, VSS 1.20% at the power itself, against 2.4%) | sign-off ir and goals, `runs/009-ir-hot-spots.rst` |
+| Utilization | 53% | 52.3% (cells, taps and macros over the core) | `make check-final` |
+| SLVT share | at most 32% of cells | 21.9% of the cells | `make check-final` |
+| Static IR drop at 1.25 x power-virus power | 3% per rail | 1.50% (VDD 1.06%, VSS 1.20% at the power itself, against 2.4%) | sign-off ir and goals, `runs/016-ir-hot-spots.rst` |
 | Power on the workload | -- | 75.4 mW, 46.8 mW of it in the SRAMs (estimate) | sign-off power |
-| Clock slew, port skew | 60 ps at TT; 5% of the period | 39.6 ps at the worst clock pin; 30.0 ps on `core_clk` (limit 47.2 ps), 6.8 ps on `ctl_clk` | sign-off clocks |
-| Clock tree targets | specification, Clocking | all met: insertion at most 336.3 ps, flop spread 65.4 ps (`core_clk`) and 14.0 ps (`ctl_clk`), SRAMs 19.1 to 121.7 ps ahead of the flops (window 0 to 160 ps), crossing skew 8.6 ps | `scripts/check_clocks.tcl` on the ECO's clock report |
-| SRAM clock taps | on the register tree, no clock gate below (specification, Clocking) | all 12 SRAMs pass, and the fault case fails (run on the clean rebuild's final database at commit 6542ee4) | `scripts/check_clock_taps.tcl` in `make check-final` |
+| Clock slew, port skew | 60 ps at TT; 5% of the period | 37.2 ps at the worst clock pin; 30.2 ps on `core_clk` (limit 47.2 ps), 19.3 ps on `ctl_clk` at SS | sign-off clocks |
+| Clock tree targets | specification, Clocking | all met: insertion at most 330.5 ps, flop spread 62.9 ps (`core_clk`) and 28.0 ps (`ctl_clk`), SRAMs 25.9 to 120.1 ps ahead of the flops (window 0 to 160 ps), crossing skew 7.0 ps | `scripts/check_clocks.tcl` on the ECO's clock report |
+| SRAM clock taps | on the register tree, no clock gate below (specification, Clocking) | all 12 SRAMs pass, and the fault case fails | `scripts/check_clock_taps.tcl` in `make check-final` |
 | Slew, capacitance | Liberty's limits | no pin over | sign-off electrical |
 | Netlist against RTL and synthesis, structure, crossings | proved | pass | sign-off rtl, equiv, structure, crossings |
 | DRC, LVS, routing | no marker | pass | sign-off drc, lvs, routing |
@@ -81,42 +78,23 @@ fault case, a key bit inverted on a slot that is used, failed in one step.
 
 ## Open
 
-- A single `make signoff` from a fresh clone of one commit that gives
-  SIGNOFF PASS. The run of `v1.0` stopped in the ECO stage on
-  `[ERROR DRT-1231] Pin ... does not have access point` in the second
-  iteration of its incremental route, whose cause is not known
-  (`runs/011-release-rebuild.rst`). Since commit 5c69e7a the ECO stage
-  drops the wires of the named cell's nets and routes again; on the
-  stopped run's pre-route database that got past the stop, and sign-off's
-  `routing` and `drc` checks passed on the result, though the router left
-  111 markers of its own, 76 on clock wires under the tree's
-  double-spacing rule (`runs/012-eco-route-retry.rst`). Timing and the
-  other checks were not run on it. The run diverged at the place stage,
-  where `optimize_mirroring` orders ties by memory address; since commit
-  1ee272c the mirroring runs in a process of its own, and the place and
-  tree stages have repeated byte for byte in two runs each. The later
-  stages have not been run twice. About four and a half hours on this
-  machine.
-- Hold buffers: 3,008 of the 77,325 cells, against the aim of fewer than
-  1,000, and hold slack at FF +3.0 ps against the aim of +5 ps. The SRAM
-  clock lead took the SRAM input chains from 1,119 to 155. Since commit
-  c95a957 the tree stage regroups each scan chain by clock leaf before
-  hold repair, which in a trial to global route took the hold buffers
-  from 3,003 to 2,003, 444 of them on scan inputs against 1,217
-  (`runs/010-scan-regroup.rst`). A fresh clone of 5c69e7a gave the same
-  to global route and routed clean, with -12.0 ps setup and -0.6 ps FF
-  hold before the ECO (`runs/013-rebuild-5c69e7a.rst`); that run ended
-  in the ECO stage with the session, so the change has not been through
-  sign-off. What remains sits on register paths between
-  leaves, whose clock paths part high in a tree with 53 to 65 ps of
-  spread; splitting the most loaded branches made the tree worse and was
-  dropped.
+- Hold buffers: 2,005 of the 76,259 cells, against the aim of fewer than
+  1,000, and hold slack at FF +3.7 ps against the aim of +5 ps
+  (`runs/015-rebuild-3dec400.rst`). The SRAM clock lead took the SRAM
+  input chains from 1,119 to 155, and the scan chains regrouped by clock
+  leaf took the count from 3,008 to 2,005 (`runs/010-scan-regroup.rst`).
+  What remains sits on register paths between leaves, whose clock inputs
+  spread over 43 ps between the tree's bottom branches. Splitting the most
+  loaded branches (`runs/010-scan-regroup.rst`) and sizing the early
+  branches slower (`runs/014-branch-sizing.rst`) were tried at global
+  route and dropped, the second because routed clock wires undid its
+  balance.
 - The tree stage leaves the moved SRAM clock buffers beside their taps,
-  up to 115 um from the SRAM, and the ECO stage mends the slew with 20
+  up to 115 um from the SRAM, and the ECO stage mends the slew with 19
   repeaters after routing.
-- Margins are thin: setup +4.9 ps at SS, on the source port's valid
-  register into the source buffer's load enables, and hold +3.0 ps at FF
-  on a scan shift path.
+- Margins are thin: setup +5.9 ps at SS, from `u_sig_update.phase[1]`
+  into `u_table_0`'s address register, and hold +3.7 ps at FF on a
+  register path inside the signature updater.
 - The SRAM views are typical only, so every SRAM path is an estimate. The
   hand-off timing models carry no derate (integration notes, Timing
   models).
@@ -129,30 +107,35 @@ fault case, a key bit inverted on a slot that is used, failed in one step.
 - The frame-geometry rule: the map's slot tags carry one parity bit, so a
   core reset is needed between frames of different `FRAME_SIZE` or
   `FRAME_START` (interface specification, Registers).
+- The integration notes (`doc/integration.rst`) still quote the clock,
+  port and IR figures of the clean rebuild (`runs/008-clean-rebuild.rst`);
+  the hand-off folder's `reports/` carry those of the run that made it.
+- The ECO stage's detailed route stops on `[ERROR DRT-1231]` in some runs
+  (`runs/011-release-rebuild.rst`). Since commit 5c69e7a it drops the
+  wires of the named cell's nets and routes again, which got past the stop
+  on that run's database (`runs/012-eco-route-retry.rst`); the run of
+  3dec400 did not stop, so the retry has not run inside a full rebuild.
 
-## Release 1.0
+## Release 1.1
 
-Release 1.0 is the commit tagged `v1.0`. Its RTL, constraints and flow
-are those of the clean rebuild: stage inputs as at commit 8336d43, with
-later commits adding only run records, documents, the layout picture and
-one LEF reader shared by the two IR report scripts, whose output is
-unchanged.
-Its figures are the clean rebuild's (`runs/008-clean-rebuild.rst`,
-`runs/signoff.csv`), and `runs/layout.png` is its final database.
+Release 1.1 is commit 3dec400, tagged `v1.1`. One `make signoff` in a
+fresh clone of it, with an empty `build/`, gave SIGNOFF PASS and every
+hand-off view and report (`runs/015-rebuild-3dec400.rst`). Its figures
+are that run's (`runs/signoff.csv`), and `runs/layout.png` is its final
+database. Later commits add only run records, the layout picture, the
+sign-off figures and this README.
 
-Commits after the tag change the flow (scan chains regrouped by clock
-leaf, mirroring in a process of its own, a clock tap check) and have not
-yet been rebuilt end to end.
+The hand-off folder is `build/tonatiuh_ibc/handoff/`: GDS, LEF,
+netlists, SPEF, SDC, setup and hold timing models at SS and FF, and
+`reports/` with the IR, timing, clock and power reports of the sign-off
+run. Its `MANIFEST.txt` lists each file with the run and commit that made
+it. The integration notes (`doc/integration.rst`) describe each view and
+its limits.
 
-`make signoff` in a fresh clone with an empty `build/` is meant to rebuild
-the design, sign it off and write the hand-off folder. The one such run of
-`v1.0` stopped in the ECO stage (`runs/011-release-rebuild.rst`), so the
-hand-off views of the release are those of the clean rebuild. The folder is
-`build/tonatiuh_ibc/handoff/`: GDS, LEF, netlists, SPEF, SDC, setup and
-hold timing models at SS and FF, and `reports/` with the IR, timing,
-clock and power reports of the sign-off run. Its `MANIFEST.txt` lists
-each file with the run and commit that made it. The integration notes
-(`doc/integration.rst`) describe each view and its limits.
+Release 1.0 (tag `v1.0`, commit 41bc2b2) was signed off on the clean
+rebuild's database (`runs/008-clean-rebuild.rst`), a stage-by-stage
+build, and its one fresh-clone run stopped in the ECO stage
+(`runs/011-release-rebuild.rst`).
 
 ## Tools
 
@@ -179,10 +162,11 @@ make mutant-equiv  # formal equivalence of the surviving mutants, under an hour 
 ```
 
 Results go to `build/tonatiuh_ibc/`, one database a stage. A stage reruns
-when the content of its inputs changes. On this machine, on 8 threads, the flow
-takes about three and a half hours to the final database, over an hour of
-it in detailed routing, the ECO stage about 55 minutes, and the project's
-checks and the sign-off about 50 minutes (`runs/008-clean-rebuild.rst`).
+when the content of its inputs changes. On this machine, on 8 threads, `make signoff`
+takes about five hours: under three hours to the final database, an hour and a
+half of it in detailed routing, the ECO stage about 70 minutes, and the
+project's checks and the sign-off about 45 minutes
+(`runs/015-rebuild-3dec400.rst`).
 
 ## Layout of the repository
 
