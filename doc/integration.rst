@@ -7,8 +7,8 @@ fed from the bumps above it. These notes are for the chip team that places
 it. The function, ports and registers are in the specification and the
 interface specification.
 
-The figures below come from the sign-off run of the second full pass
-(``runs/008-clean-rebuild.rst``). Every hand-off folder carries the same
+The figures below come from the sign-off run of release 1.1, one ``make
+signoff`` in a fresh clone (``runs/015-rebuild-3dec400.rst``). Every hand-off folder carries the same
 figures for the run that made its views, in ``reports/``, and where the two
 differ the folder's reports hold. Figures that rest on the SRAMs'
 typical-only models are marked as estimates.
@@ -40,15 +40,15 @@ from each pin to its registers is:
 ======  ==================  ==================  =======================
 Corner  ``clk``, mean       ``ctl_clk``, mean   Spread over the flops
 ======  ==================  ==================  =======================
-SS      275.9 ps            287.6 ps            58.9 ps, 11.8 ps
-TT      210.0 ps            224.4 ps            53.0 ps, 16.2 ps
-FF      174.8 ps            188.9 ps            52.2 ps, 19.3 ps
+SS      271.7 ps            284.9 ps            56.0 ps, 27.1 ps
+TT      206.6 ps            219.9 ps            49.4 ps, 25.2 ps
+FF      171.9 ps            183.7 ps            47.8 ps, 23.3 ps
 ======  ==================  ==================  =======================
 
 These are the sign-off's propagated arrivals (``reports/clocks.txt``). The
 flow's own report on the ECO database (``reports/clock_tree.txt``) gives
-late arrivals of at most 336.3 ps at SS, within the specification's 400 ps,
-and 8.6 ps between the two clocks' means at the registers of the paths
+late arrivals of at most 330.5 ps at SS, within the specification's 400 ps,
+and 7.0 ps between the two clocks' means at the registers of the paths
 between them (limit 15 ps).
 
 Resets
@@ -85,14 +85,14 @@ port paths in ``func`` (``reports/timing.txt`` has every mode and corner).
 Interface          Ports           Edge   Clock     Budget   Setup at SS,       Hold at FF,
                                                              in / out           in / out
 =================  ==============  =====  ========  =======  =================  =================
-source             ``src_*``       west   clk       420 ps   +256.8 / +275.7    +6.9 / +84.8
-vector             ``vec_*``       west   clk       380 ps   +42.0 / +335.7     +16.9 / +59.5
-reconstruction     ``rec_*``       east   clk       610 ps   +50.7 / +98.6      +14.2 / +83.7
-AXI4-Lite          ``s_axil_*``    south  ctl_clk   943 ps   +520.2 / +674.0    +8.8 / +72.4
-control reset      ``ctl_rst_n``   north  ctl_clk   943 ps   +706.0             +26.0
-core reset         ``rst_n``       north  clk       472 ps   +203.8             +25.2
-memory test        ``mbist_*``     north  clk       472 ps   +185.2 / +65.4     +31.5 / +130.4
-scan               ``scan_*``,     north  clk       472 ps   +142.6 / +108.4    +5.2 / +48.2
+source             ``src_*``       west   clk       420 ps   +249.8 / +281.2    +13.8 / +82.8
+vector             ``vec_*``       west   clk       380 ps   +49.5 / +338.9     +15.8 / +60.6
+reconstruction     ``rec_*``       east   clk       610 ps   +50.1 / +80.8      +11.9 / +97.5
+AXI4-Lite          ``s_axil_*``    south  ctl_clk   943 ps   +519.0 / +677.2    +7.8 / +71.8
+control reset      ``ctl_rst_n``   north  ctl_clk   943 ps   +721.1             +12.3
+core reset         ``rst_n``       north  clk       472 ps   +203.7             +23.3
+memory test        ``mbist_*``     north  clk       472 ps   +184.2 / +105.1    +29.4 / +134.1
+scan               ``scan_*``,     north  clk       472 ps   +141.4 / +136.3    +4.2 / +49.8
                    ``test_mode``
 =================  ==============  =====  ========  =======  =================  =================
 
@@ -103,7 +103,7 @@ budgets of the last three rows are half the period of their clock.
 
 ``vec_ready``, ``s_axil_bready`` and ``s_axil_rready`` pass through one gate
 to their output register, so they leave 535 ps and 915 ps inside the
-block. The smallest input slack, +42.0 ps on ``vec_ready``, is that path.
+block. The smallest input slack, +49.5 ps on ``vec_ready``, is that path.
 The block is signed off with a ``BUFx4_ASAP7_75t_R`` driving each input and
 10 fF on each output, and hold counts from a minimum external delay of 0.
 
@@ -127,10 +127,10 @@ slow corner (0.63 V), is:
 =========================  =======================  ==========================
 Rail                       Worst drop               Worst node
 =========================  =======================  ==========================
-VDD                        6.72 mV, 1.07%           ``clock_sink_buffer_165193``
+VDD                        6.70 mV, 1.06%           ``clock_sink_buffer_154134``
                                                     (109.0, 159.0)
-VSS                        7.55 mV, 1.20%           a filler beside ``u_bank_0``
-                                                    (145.7, 158.8)
+VSS                        7.55 mV, 1.20%           ``clock_sink_buffer_04119``
+                                                    (145.9, 158.8)
 =========================  =======================  ==========================
 
 The limit is 3% of 0.63 V at 1.25 times the power-virus power, so 2.4% at
@@ -147,10 +147,10 @@ Budget the power as follows (workload run, ``func``, slow corner):
 ==================================================  =========
 Part                                                Power
 ==================================================  =========
-logic, clock tree and ports                         28.7 mW
+logic, clock tree and ports                         28.6 mW
 four ``fakeram_256x128`` at 1.5 mW, full access     6.0 mW
 eight ``fakeram7_256x32`` at 0.6 mW, full access    4.8 mW
-total to budget                                     39.5 mW
+total to budget                                     39.4 mW
 ==================================================  =========
 
 The SRAM figures are the specification's full-access power (Power). The

@@ -107,9 +107,6 @@ fault case, a key bit inverted on a slot that is used, failed in one step.
 - The frame-geometry rule: the map's slot tags carry one parity bit, so a
   core reset is needed between frames of different `FRAME_SIZE` or
   `FRAME_START` (interface specification, Registers).
-- The integration notes (`doc/integration.rst`) still quote the clock,
-  port and IR figures of the clean rebuild (`runs/008-clean-rebuild.rst`);
-  the hand-off folder's `reports/` carry those of the run that made it.
 - The ECO stage's detailed route stops on `[ERROR DRT-1231]` in some runs
   (`runs/011-release-rebuild.rst`). Since commit 5c69e7a it drops the
   wires of the named cell's nets and routes again, which got past the stop
