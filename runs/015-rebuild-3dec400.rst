@@ -122,6 +122,35 @@ gave utilization 52.3% and an SLVT share of 21.9%. The sign-off's
 ``gatesim`` check ran the bench, the memory test of all 12 macros
 included, on the synthesized and the final netlist (24 of 24).
 
+Final-netlist simulations
+-------------------------
+
+Each ran inside ``make signoff`` on ``7_1_hold.odb``, the database that
+was signed off:
+
+========================================  ==================================  ==========================================
+Simulation                                Command                             Result
+========================================  ==================================  ==========================================
+scan shift through every chain            ``make scan-shift``                 1,400 cycles, 16 of 16 chains agree
+four-state reset check, final netlist     ``make reset-x-final``              no control output unknown after reset
+the same on a netlist without the reset   ``make reset-x-final-fault``        fails, as it must
+of ``vec_valid``
+bench on both netlists, memory test of    ``signoff run``, check ``gatesim``  24 of 24 passed
+all 12 macros included
+========================================  ==================================  ==========================================
+
+Worst setup paths
+-----------------
+
+``make worst-paths`` on the signed-off database, run in the clone after
+the sign-off, lists the 20 worst setup endpoints at SS in ``func`` and in
+``capture``. Both lists are the same. They run from
+``u_sig_update.phase[1]`` into the table address registers and the
+updater's sums (+5.9 to +11.6 ps), from ``u_src_ingress.skid_head`` into
+the palette's color table (+10.4 to +11.5 ps), and from
+``u_src_ingress.port_valid`` into the source buffer (+10.6 to +11.5 ps).
+No path of the memory test's compare is among them.
+
 What is still short
 -------------------
 
