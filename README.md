@@ -83,8 +83,9 @@ fault case, a key bit inverted on a slot that is used, failed in one step.
   (`runs/015-rebuild-3dec400.rst`). The SRAM clock lead took the SRAM
   input chains from 1,119 to 155, and the scan chains regrouped by clock
   leaf took the count from 3,008 to 2,005 (`runs/010-scan-regroup.rst`).
-  What remains sits on register paths between leaves, whose clock inputs
-  spread over 43 ps between the tree's bottom branches. Splitting the most
+  What remains sits on register paths between leaves, whose leaf buffers
+  see the clock over 43 ps at the tree stage, mostly between the tree's
+  bottom branches. Splitting the most
   loaded branches (`runs/010-scan-regroup.rst`) and sizing the early
   branches slower (`runs/014-branch-sizing.rst`) were tried at global
   route and dropped, the second because routed clock wires undid its
@@ -120,7 +121,7 @@ fresh clone of it, with an empty `build/`, gave SIGNOFF PASS and every
 hand-off view and report (`runs/015-rebuild-3dec400.rst`). Its figures
 are that run's (`runs/signoff.csv`), and `runs/layout.png` is its final
 database. Later commits add only run records, the layout picture, the
-sign-off figures and this README.
+sign-off figures, this README and the figures of the integration notes.
 
 The hand-off folder is `build/tonatiuh_ibc/handoff/`: GDS, LEF,
 netlists, SPEF, SDC, setup and hold timing models at SS and FF, and
