@@ -254,6 +254,36 @@ reset-x-fault:
 	! bash scripts/reset_x.sh build/reset_x_fault/rtl build/reset_x_fault
 	@echo "reset-x-fault: the check failed on the patched RTL, as it must"
 
+# Unit activity of the power-virus run against the specification's ceilings, with a probe bound into the design
+VIRUS_DIR ?= build/virus_activity
+.PHONY: virus-activity virus-activity-fault
+
+virus-activity:
+	bash scripts/virus_activity.sh tb/activity_probe.sv $(VIRUS_DIR)
+
+# The check on a ceiling table without a unit, on a log without a counter or with a garbled line, and on a
+# probe that takes the SAD check's bank decode for accesses; every one must fail
+VIRUS_FAULT_DIR ?= $(VIRUS_DIR)_fault
+virus-activity-fault: virus-activity
+	rm -rf $(VIRUS_FAULT_DIR)
+	mkdir -p $(VIRUS_FAULT_DIR)
+	sed '/^palette table write /d' doc/specification.rst > $(VIRUS_FAULT_DIR)/specification.rst
+	! python3 scripts/virus_activity.py --log $(VIRUS_DIR)/workload.log --spec $(VIRUS_FAULT_DIR)/specification.rst \
+	  > $(VIRUS_FAULT_DIR)/no_ceiling.log
+	grep "^FAIL the specification gives no ceiling for 'palette table write'" $(VIRUS_FAULT_DIR)/no_ceiling.log
+	grep -v '^ACTIVITY bank_3 ' $(VIRUS_DIR)/workload.log > $(VIRUS_FAULT_DIR)/no_counter.txt
+	! python3 scripts/virus_activity.py --log $(VIRUS_FAULT_DIR)/no_counter.txt > $(VIRUS_FAULT_DIR)/no_counter.log
+	grep '^FAIL counter bank_3 is missing' $(VIRUS_FAULT_DIR)/no_counter.log
+	sed 's/^ACTIVITY lane_2 \([0-9]*\) /ACTIVITY lane_2 \1x /' $(VIRUS_DIR)/workload.log > $(VIRUS_FAULT_DIR)/garbled.txt
+	! python3 scripts/virus_activity.py --log $(VIRUS_FAULT_DIR)/garbled.txt > $(VIRUS_FAULT_DIR)/garbled.log
+	grep "^FAIL can't read 'ACTIVITY lane_2 " $(VIRUS_FAULT_DIR)/garbled.log
+	cp tb/activity_probe.sv $(VIRUS_FAULT_DIR)/activity_probe.sv
+	patch -s $(VIRUS_FAULT_DIR)/activity_probe.sv < tests/cases/activity_probe_fault.patch
+	! bash scripts/virus_activity.sh $(VIRUS_FAULT_DIR)/activity_probe.sv $(VIRUS_FAULT_DIR) > $(VIRUS_FAULT_DIR)/probe.log 2>&1
+	grep -A8 '^unit ' $(VIRUS_FAULT_DIR)/probe.log
+	grep '^FAIL luma bank: .* is over its ceiling' $(VIRUS_FAULT_DIR)/probe.log
+	@echo "virus-activity-fault: the check failed on each fault, as it must"
+
 # The same check on the final netlist, and its fault case, in which vec_valid's flop loses its reset
 RESET_X_FINAL_DIR ?= build/reset_x_final
 .PHONY: reset-x-final reset-x-final-fault

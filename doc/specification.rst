@@ -270,8 +270,8 @@ With one reconstructed block for each source block, which is the
 sustained case, ``u`` is 1 on average and the period is 116 cycles, within
 the budget of 128 (one block per 128 cycles is 530 Mpixel/s at 1.06 GHz).
 Six more updates can fall inside one search before that search alone takes
-longer than 128 cycles. The workload run measures the period
-(``FIGURE cycles_per_block``).
+longer than 128 cycles. The power-virus run of the testbench
+(``+test=workload``) measures the period (``FIGURE cycles_per_block``).
 
 The ingest of a block needs 16 cycles and the SAD check at most
 ``32 + 2 * 8 + 8`` cycles with a full reconstruction burst against it,
@@ -514,3 +514,65 @@ Static drop must stay within 3% of 0.63 V at 1.25 times the power-virus
 power. Static drop is linear in load current, so the limit at the power
 itself is 2.4%. Macro power is taken as 1.5 mW for each ``256x128`` and
 0.6 mW for each ``256x32`` at full access.
+
+Power-virus activity
+~~~~~~~~~~~~~~~~~~~~
+
+The power-virus run of the testbench (``+test=workload``) gives the
+activity for the power and IR analysis. It sends text blocks back to back,
+each of eight distinct random colors, and sends the reconstruction of every
+block as soon as its vector is out, with ``vec_ready`` held high and
+register accesses in the background. Each of the first eight beats of a block
+brings in one new color, and the other pixels repeat colors already seen,
+so the palette table writes on eight beats. The frame is four CTUs wide,
+so that only its first CTU has no left CTU to search.
+
+No stimulus keeps every unit busy in every cycle, because the pipeline
+gives each unit only some of the cycles of a block. At the sustained
+period of 116 cycles (Block period), with 8 lanes and text blocks, the
+highest shares of cycles are:
+
+=====================  ========================================  =========  =======
+Unit                   Cycles that carry an access               Per block  Ceiling
+=====================  ========================================  =========  =======
+lane                   candidate columns of both passes          96         82.8%
+signature table macro  first read of each column pair, writes    58         50.0%
+luma bank              row writes, neighbour reads, SAD reads    18         15.5%
+palette table clock    ingest beats                              16         13.8%
+palette table write    ingest beats that bring a new color       8          6.9%
+=====================  ========================================  =========  =======
+
+A pass sends 55 columns to the lanes, and the last 48 of them complete a
+candidate, so each lane scores 96 candidates a block. The seven fill
+columns of a pass clock the lanes but complete no candidate. Whether a
+candidate is valid decides only whether it enters the lane's best four,
+not whether it is scored.
+
+At 8 lanes both passes start on a row octet (rows ``Y - 8`` and ``Y``),
+so the 15 ``rm`` rows and the 8 ``cm`` rows of a column pair lie in its
+first two octets, which the first read of the pair returns. The second read cycle of each pair enables no
+macro. Each table macro is therefore read in 28 cycles a pass, 56 a block,
+and written in the 2 cycles of the block's update.
+
+The eight reconstructed rows of a block write two banks each (16
+accesses), the updater's eight neighbour reads take four banks each (32),
+and the SAD check reads 32 rows of two banks, or of three when the
+survivor's column is not a multiple of 4 (at most 96). A block thus makes
+at most 144 bank accesses, 18 a bank. This ceiling holds for the mean over
+the eight banks. One bank can pass it while the survivors of many blocks
+lie over its columns, but the other banks then lose as many accesses.
+Survivors at random columns are aligned one time in four, so the mean
+reaches about 136 of the 144 accesses.
+
+The palette table's clock gate opens only on the 16 ingest beats of a
+block. A text block has at most eight colors, and every beat that writes
+the table brings at least one new color, so at most 8 of its beats write.
+
+The shares are measured over the window of the block period measurement,
+from the 17th vector to the last. There, the power-virus run must bring
+each lane, each table macro, both palette figures and the mean of the
+banks to at least 90% of the ceiling. A share above 1.01 times its
+ceiling means that the probe or the derivation is wrong, and fails too.
+The testbench may not reach inside the design, so ``make virus-activity``
+measures the shares in a build of its own, with a probe bound into the
+design (``tb/activity_probe.sv``).

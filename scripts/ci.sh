@@ -28,6 +28,11 @@ signoff run signoff/tonatiuh_ibc.toml --only lock,design,bench,mutants,coverage 
   > build/ci/function.log 2>&1 &
 function_pid=$!
 
+# Measure the power-virus run's unit activity against its ceilings, and show that the check fails on its faults
+echo "== power-virus activity and its fault cases"
+make virus-activity-fault > build/ci/virus_activity.log 2>&1 &
+virus_pid=$!
+
 # Check the reference model and its cases
 echo "== model tests"
 python3 -m pytest model -q > build/ci/model.log 2>&1
@@ -71,9 +76,11 @@ else
   record early 1
 fi
 
-# Collect the function checks
+# Collect the function checks and the activity check
 wait $function_pid
 record function $?
+wait $virus_pid
+record virus_activity $?
 grep -E "^(PASS|FAIL|ERROR|SIGNOFF)|figures:" build/ci/function.log build/ci/early.log
 
 if [ "$failed" -ne 0 ]; then

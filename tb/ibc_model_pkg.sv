@@ -585,8 +585,23 @@ package ibc_model_pkg;
 
       case (choice)
         KIND_EIGHT: begin
-          for (int i = 0; i < 8; i++) local_colors[i] = random.next() & 32'h00ff_ffff;
-          foreach (colors[i]) colors[i] = local_colors[random.range(0, 7)];
+          // Bring in color b at a random pixel of beat b and draw the rest from the colors seen so far,
+          // so that the palette table takes one new entry on each of the first eight beats
+          for (int i = 0; i < 8; i++) begin
+            bit repeated;
+            do begin
+              local_colors[i] = random.next() & 32'h00ff_ffff;
+              repeated = 0;
+              for (int j = 0; j < i; j++) if (local_colors[j] == local_colors[i]) repeated = 1;
+            end while (repeated);
+          end
+          for (int beat = 0; beat < 16; beat++) begin
+            int first = 8 * (beat >> 1) + 4 * (beat & 1);
+            int newest = beat < 8 ? beat : 7;
+            int spot = random.range(0, 3);
+            for (int k = 0; k < 4; k++) colors[first + k] = local_colors[random.range(0, newest)];
+            if (beat < 8) colors[first + spot] = local_colors[beat];
+          end
         end
         KIND_PALETTE: begin
           int pattern = random.range(0, 2);

@@ -1417,12 +1417,16 @@ module tonatiuh_ibc_tb;
     if (window_choices == 0 && seed != 2) error("no result fell inside the visibility window, so the window went untested");
   endtask
 
+  // power-virus run
   task automatic test_workload();
     longint first;
     longint last;
     int skip = 16;
     real period;
-    configure(2, 16, 0);
+
+    // Make the frame four CTUs wide, because blocks at its left edge find no candidate and read no luma, and
+    // only its first CTU then has no left CTU to search
+    configure(4, 8, 0);
     traffic_kind = KIND_EIGHT;
     sideband_noise = 0;
     rec_wait_checks = 1;
