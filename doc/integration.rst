@@ -134,15 +134,15 @@ VSS                        7.55 mV, 1.20%           ``clock_sink_buffer_04119``
 =========================  =======================  ==========================
 
 The limit is 3% of 0.63 V at 1.25 times the power-virus power, so 2.4% at
-the power itself. The workload's power stands in for the power-virus power,
-and at 1.25 times it the worst rail reaches 1.50%. Both worst nodes are on
-the north edge, above the top row of bumps. The drop rests on the SRAM
-power below, so it is an estimate.
+the power itself. The power is that of the testbench's power-virus run
+(``+test=workload``), and at 1.25 times it the worst rail reaches 1.50%.
+Both worst nodes are on the north edge, above the top row of bumps. The
+drop rests on the SRAM power below, so it is an estimate.
 Any drop in the package and in the chip grid above M9 is on top of these
 figures. ``reports/ir.txt`` has the worst nodes and the drop by floorplan
 band.
 
-Budget the power as follows (workload run, ``func``, slow corner):
+Budget the power as follows (power-virus run, ``func``, slow corner):
 
 ==================================================  =========
 Part                                                Power
@@ -155,8 +155,8 @@ total to budget                                     39.4 mW
 
 The SRAM figures are the specification's full-access power (Power). The
 IR run is more pessimistic, because it loads each SRAM with its model's
-Liberty power on the workload (36.0 mW for the 12, an estimate) and adds
-the full-access figure on top, so it counts 46.8 mW for the SRAMs and
+Liberty power on the power-virus run (36.0 mW for the 12, an estimate) and
+adds the full-access figure on top, so it counts 46.8 mW for the SRAMs and
 75.4 mW in all (an estimate). The drop figures above are therefore upper
 bounds. The
 activity comes from a run without cell delays, so glitch power is left

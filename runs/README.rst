@@ -40,7 +40,9 @@ Date        Commit   Stage reached        WNS       TNS       Hold            Ov
 The bench and mutation runs that decided RTL changes are in
 ``002-bench-on-yosys-reading.rst``, and the IR hot-spot record of the
 clean rebuild in ``009-ir-hot-spots.rst``, and that of the fresh-clone
-run at 3dec400 in ``016-ir-hot-spots.rst``. ``signoff.csv`` holds the
+run at 3dec400 in ``016-ir-hot-spots.rst``. The power-virus run's unit
+activity, before and after its denser stimulus, is in
+``017-power-virus-activity.rst``. ``signoff.csv`` holds the
 figures of the sign-off of the fresh-clone run at 3dec400, written by
 ``signoff run --record``. The flow's
 figures are its own timing on extracted wires; the sign-off rows are the

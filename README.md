@@ -36,14 +36,14 @@ commit 1ce9d5c, and the first synthesis.
 |---|---|---|---|
 | Core clock, setup at SS, every mode | 943 ps, slack at least 0 | +5.9 ps (`func`, `capture`), +1987 ps (`shift`), extracted parasitics, 5% OCV | sign-off slack |
 | Hold at SS, TT, FF, every mode | slack at least 0 | +12.7, +10.0, +3.7 ps | sign-off slack |
-| Block period | at most 128 cycles | 116 cycles (`cycles_per_block`) | bench workload run in sign-off |
+| Block period | at most 128 cycles | 116 cycles (`cycles_per_block`) | bench power-virus run (`+test=workload`) in sign-off |
 | Reconstructed block searchable | at most 24 cycles | 14 cycles at the ports (`update_visible_cycles`) | bench visibility run in sign-off |
 | Size | 48,000 cells planned | 70,913 cells after synthesis at 8 lanes, 76,259 placed without fill and taps | sign-off size, `runs/001-first-synthesis.rst`, `runs/015-rebuild-3dec400.rst` |
 | Outline | 1.4:1, fixed at RTL freeze, `die_area_um2` at most 37,728 um2 | 229.824 x 164.160 um (1.400), 37,728 um2 | sign-off goals, floorplan check |
 | Utilization | 53% | 52.3% (cells, taps and macros over the core) | `make check-final` |
 | SLVT share | at most 32% of cells | 21.9% of the cells | `make check-final` |
 | Static IR drop at 1.25 x power-virus power | 3% per rail | 1.50% (VDD 1.06%, VSS 1.20% at the power itself, against 2.4%) | sign-off ir and goals, `runs/016-ir-hot-spots.rst` |
-| Power on the workload | -- | 75.4 mW, 46.8 mW of it in the SRAMs (estimate) | sign-off power |
+| Power on the power-virus run | -- | 75.4 mW, 46.8 mW of it in the SRAMs (estimate) | sign-off power |
 | Clock slew, port skew | 60 ps at TT; 5% of the period | 37.2 ps at the worst clock pin; 30.2 ps on `core_clk` (limit 47.2 ps), 19.3 ps on `ctl_clk` at SS | sign-off clocks |
 | Clock tree targets | specification, Clocking | all met: insertion at most 330.5 ps, flop spread 62.9 ps (`core_clk`) and 28.0 ps (`ctl_clk`), SRAMs 25.9 to 120.1 ps ahead of the flops (window 0 to 160 ps), crossing skew 7.0 ps | `scripts/check_clocks.tcl` on the ECO's clock report |
 | SRAM clock taps | on the register tree, no clock gate below (specification, Clocking) | all 12 SRAMs pass, and the fault case fails | `scripts/check_clock_taps.tcl` in `make check-final` |
@@ -120,8 +120,11 @@ Release 1.1 is commit 3dec400, tagged `v1.1`. One `make signoff` in a
 fresh clone of it, with an empty `build/`, gave SIGNOFF PASS and every
 hand-off view and report (`runs/015-rebuild-3dec400.rst`). Its figures
 are that run's (`runs/signoff.csv`), and `runs/layout.png` is its final
-database. Later commits add only run records, the layout picture, the
-sign-off figures, this README and the figures of the integration notes.
+database. Later commits add run records, the layout picture, the sign-off
+figures, this README and the figures of the integration notes, and make
+the power-virus run denser, with its unit activity measured by `make
+virus-activity` (`runs/017-power-virus-activity.rst`). The RTL is that of
+release 1.1.
 
 The hand-off folder is `build/tonatiuh_ibc/handoff/`: GDS, LEF,
 netlists, SPEF, SDC, setup and hold timing models at SS and FF, and
@@ -157,6 +160,7 @@ make eco           # ECO on the routed database, hold swaps after it, and the GD
 make handoff       # GDS, LEF, setup and hold timing models for each corner, netlists, SPEF and SDC
 make signoff       # all of the above from a clean checkout, the project's own checks, the whole sign-off and the hand-off reports
 make mutant-equiv  # formal equivalence of the surviving mutants, under an hour on one thread
+make virus-activity  # unit activity of the power-virus run against the specification's ceilings
 ```
 
 Results go to `build/tonatiuh_ibc/`, one database a stage. A stage reruns
