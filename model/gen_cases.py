@@ -194,6 +194,9 @@ LANE_PLANTS = [
 # CTU 1 block and the top-left pixel of its copy in CTU 0
 LEFT_ROWS_PLANT = (10, (52, 27))
 
+# CTU 2 block and the top-left pixel, inside its CTU row, of its copy in CTU 1
+ODD_ROWS_PLANTS = [(34, (119, 42)), (40, (116, 45)), (41, (113, 47))]
+
 
 def noise_ctu(rng):
     return np.array([[rng.randrange(256) for x in range(64)] for y in range(64)])
@@ -257,6 +260,23 @@ def left_rows_maker(rng):
     return make
 
 
+def odd_rows_maker(rng):
+    """Noise in CTUs 0 and 1, and CTU 2 blocks that copy regions over the last block row of CTU 1's column 7."""
+    ctus = [noise_ctu(rng) for ctu in range(2)]
+    planted = dict(ODD_ROWS_PLANTS)
+
+    def make(painter, position):
+        y = position.y - 64 * position.ctu_y
+        if position.ctu_x < 2:
+            x = position.x - 64 * position.ctu_x
+            return noise_block(rng, ctus[position.ctu_x][y:y + 8, x:x + 8])
+        if position.index in planted:
+            x, y = planted[position.index]
+            return noise_block(rng, ctus[1][y:y + 8, x - 64:x - 56])
+        return noise_block(rng, np.array([[rng.randrange(256) for x in range(8)] for y in range(8)]))
+    return make
+
+
 # Schedules: the number of reconstructed blocks each source block sees
 
 def every_block(rng, blocks):
@@ -296,6 +316,17 @@ def check_left_rows(results):
         raise SystemExit(f"left_rows: CTU 1 block {index} no longer finds its copy")
 
 
+def check_odd_rows(results):
+    """Each planted copy must win alone, over CTU 1's block (7, 6) and inside CTU 1."""
+    for index, (x, y) in ODD_ROWS_PLANTS:
+        result = next(result for result in results if result.position.ctu_x == 2 and result.position.index == index)
+        winner = result.winner
+        top = 64 * result.position.ctu_y
+        found = None if winner is None else (result.position.x + winner.dx, result.position.y + winner.dy - top, winner.sad)
+        if (found != (x, y, 0) or result.ranking[1].score == 0 or not 113 <= x <= 120 or not 41 <= y <= 55):
+            raise SystemExit(f"frame_edge_odd_rows: CTU 2 block {index} no longer finds its copy over block (7, 6) of CTU 1")
+
+
 CASE_LIST = [
     # name, seed, FRAME_SIZE, FRAME_START, blocks, block maker, lossy share, schedule, check
     ("directed_text", 1, frame_size(2, 8), 0, 144, text_maker, 0.0, every_block, None),
@@ -304,6 +335,7 @@ CASE_LIST = [
     ("frame_edge_4k", 4, frame_size(60, 270), 33, 96, mixed_maker, 0.2, every_block, None),
     ("lane_lists", 5, frame_size(2, 8), 0, 73, lane_list_maker, 0.0, every_block, check_lane_lists),
     ("left_rows", 6, frame_size(2, 8), 0, 75, left_rows_maker, 0.0, left_rows_schedule, check_left_rows),
+    ("frame_edge_odd_rows", 7, frame_size(3, 15), 1, 168, odd_rows_maker, 0.0, every_block, check_odd_rows),
 ]
 
 

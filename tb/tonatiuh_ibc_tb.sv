@@ -1388,7 +1388,64 @@ module tonatiuh_ibc_tb;
 
   task automatic test_frame_edge();
     run_case("frame_edge_4k");
+    run_case("frame_edge_odd_rows");
+    geometry_changes();
     finish_traffic();
+  endtask
+
+  function automatic int frame_blocks(int width, int height, int start_row);
+    int total = 0;
+    for (int row = start_row; 8 * row < height; row++) total += width * 8 * (height - 8 * row < 8 ? height - 8 * row : 8);
+    return total;
+  endfunction
+
+  // The next geometry is written in the middle of the last frame of each one, which must still end with the
+  // geometry sampled at its start. A core reset separates the geometries, because the map's tags keep only the
+  // frame parity.
+  task automatic geometry_changes();
+    // Each new height leaves fewer rows in the CTU row that the streams are in when it is written, so a stream that
+    // took it before its next frame start would skip blocks or end the frame early.
+    int widths[3] = '{1, 2, 3};
+    int heights[3] = '{18, 4, 3};
+    int start_rows[3] = '{1, 0, 0};
+    int frames[3] = '{2, 2, 3};
+    rec_wait_checks = 1;
+    foreach (widths[g]) begin
+      int length = frame_blocks(widths[g], heights[g], start_rows[g]);
+      int blocks = frames[g] * length;
+      core_reset(6);
+      wait_cycles(4);
+      if (g == 0) begin
+        configure(widths[g], heights[g], start_rows[g]);
+      end else begin
+        check_register(ADDR_FRAME_SIZE, shadow_size);
+        check_register(ADDR_FRAME_START, shadow_start);
+      end
+      $display("geometry %0d: %0d frames of %0d blocks, %0d CTUs wide, %0d block rows from CTU row %0d", g, frames[g],
+               length, widths[g], heights[g], start_rows[g]);
+      traffic_total = blocks;
+      traffic_until_results(blocks - length / 2);
+
+      // write the next geometry while both streams are inside the last frame
+      if (g + 1 < $size(widths)) begin
+        axi_request size_write = post_write(ADDR_FRAME_SIZE, (32'(heights[g + 1]) << 16) | 32'(widths[g + 1]), 4'hf);
+        axi_request start_write = post_write(ADDR_FRAME_START, 32'(start_rows[g + 1]), 4'hf);
+        while (!size_write.done || !start_write.done) begin
+          feed_traffic();
+          next_cycle();
+          if (bench_log::finished) return;
+        end
+        if (size_write.response !== OKAY || start_write.response !== OKAY) error("a frame register write was not answered OKAY");
+        note_write(ADDR_FRAME_SIZE, size_write.data, 4'hf);
+        note_write(ADDR_FRAME_START, start_write.data, 4'hf);
+        $display("frame registers written with %0d reconstructed and %0d source blocks of %0d taken", rec_blocks_done,
+                 src_blocks_done, blocks);
+        if (rec_blocks_done <= blocks - length || src_blocks_done >= blocks - 4)
+          error("the frame registers were not written inside the last frame of both streams");
+      end
+      traffic_until_results(blocks);
+      drain();
+    end
   endtask
 
   task automatic test_random();
