@@ -60,6 +60,8 @@ module tonatiuh_ibc_tb;
   localparam int UPDATE_LATENCY = 18;
   localparam int PERIOD_LIMIT = 128;
   localparam int MBIST_LIMIT = 3000;
+  localparam int MBIST_ACCESSES = 10 * 256;
+  localparam int MBIST_EXTRA = 16;
   localparam int RETAG_HOLD_LIMIT = 300;
   localparam int CASE_BLOCKS = 256;
   localparam int MAX_ERRORS = 12;
@@ -410,6 +412,9 @@ module tonatiuh_ibc_tb;
     if (!mbist_running && !mbist_request_open) error("a memory test ended with no request");
     if (start >= 0 && e - start > MBIST_LIMIT)
       error($sformatf("the memory test took %0d cycles, more than %0d", e - start, MBIST_LIMIT));
+    if (mbist_running && e - start > MBIST_ACCESSES + MBIST_EXTRA)
+      error($sformatf("the memory test ran %0d cycles, more than its %0d accesses and %0d cycles", e - start,
+                      MBIST_ACCESSES, MBIST_EXTRA));
     if (mbist_fail !== 1'b0) error("mbist_fail is set after a memory test of fault-free macros");
     mbist_running = 0;
     mbist_request_open = 0;
@@ -1979,6 +1984,29 @@ module tonatiuh_ibc_tb;
     if (mbist_tests != 2) error($sformatf("%0d memory tests ran, expected 2", mbist_tests));
     $display("%0d results after a memory test would differ had the map kept its old blocks", stale_map_differs);
     if (stale_map_differs == 0) error("no search after a memory test could tell a cleared map from the old one");
+
+    // Offer a block's first beat one to three edges after a pin request, with the engine idle.
+    // A block taken at those edges must be finished before the test starts.
+    src_gap_percent = 0;
+    for (int offset = 1; offset <= 3; offset++) begin
+      $display("memory test by pin with a source block offered %0d edges later", offset);
+      traffic_total = src_generated + 1;
+      if (offset == 1) feed_traffic();
+      mbist_pin_request(1);
+      mbist_block_from = mbist_request_edge + 4;
+      if (offset == 3) next_cycle();
+      feed_traffic();
+      wait_mbist(offset + 2);
+      wait_cycles(2);
+      check_mbist_registers();
+      traffic_until_results(traffic_total);
+      drain();
+
+      // Let the last update end before the next request
+      wait_cycles(40);
+    end
+    finish_traffic();
+    if (mbist_tests != 5) error($sformatf("%0d memory tests ran, expected 5", mbist_tests));
   endtask
 
   // run
