@@ -18,7 +18,7 @@ failed=0
 checks=0
 declare -A verdict
 
-# Record a verdict for each mutant that a check serves, such as 97+102-path
+# Record a verdict for each mutant that a check serves, such as 97+102+92s3+104s3+5s3-path
 mark() {
   local mutant
   local group=${1%%-*}

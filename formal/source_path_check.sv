@@ -102,6 +102,7 @@ module source_path_check
   logic                   taken;
   logic [127:0]           taken_sig;
   logic                   reading_block;
+  logic                   releasing_held;
 
   src_ingress u_src_ingress (
     .clk          (clk),
@@ -278,9 +279,16 @@ module source_path_check
   assign reading_block = u_sig_gen.used[src_buf_sel]
                       && !(u_sig_gen.filling && src_buf_sel == u_sig_gen.fill_buf);
 
+  // A released buffer holds no block that sig_gen still fills, holds or offers
+  assign releasing_held = buf_release
+                       && ((u_sig_gen.filling && u_sig_gen.fill_buf == buf_release_idx)
+                        || (u_sig_gen.pending && u_sig_gen.pending_buf == buf_release_idx)
+                        || (blk_valid && blk_buf == buf_release_idx));
+
   always_comb begin
     assert (!taken || blk_sig == taken_sig);
     assert (!sad_rvalid || reading_block);
+    assert (!releasing_held);
   end
 
 endmodule
