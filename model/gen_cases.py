@@ -8,7 +8,7 @@ from pathlib import Path
 import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from tonatiuh_model import Frame, Stream, TonatiuhModel, beats_from_pixels, rows_from_luma  # noqa: E402
+from tonatiuh_model import Frame, block_of_index, Stream, TonatiuhModel, beats_from_pixels, rows_from_luma  # noqa: E402
 
 CASE_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 LANES = 8
@@ -191,6 +191,12 @@ LANE_PLANTS = [
     (8, [(16, 12), (24, 12), (32, 12)], (40, 20), [-4, -4, -4, 4]),
 ]
 
+# Block pairs of the color table case
+PALETTE_PAIRS = 12
+
+# Lane whose rows, at block row 1, hold the flat band, and the band's level, for each frame
+LANE_STALE_BANDS = [(6, 100), (1, 150)]
+
 # CTU 1 block and the top-left pixel of its copy in CTU 0
 LEFT_ROWS_PLANT = (10, (52, 27))
 
@@ -257,6 +263,85 @@ def left_rows_maker(rng):
     return make
 
 
+def first_colors(pixels):
+    """Distinct colors of a block in beat order, which is the order the color table fills in."""
+    colors = []
+    for pixel in np.asarray(pixels).reshape(64, 3).tolist():
+        if pixel not in colors:
+            colors.append(pixel)
+    return colors
+
+
+def fresh_colors(rng, count, taken):
+    colors = []
+    while len(colors) < count:
+        color = random_color(rng)
+        if color not in taken and color not in colors:
+            colors.append(color)
+    return colors
+
+
+def spread(rng, head, middle, tail):
+    """Block that starts with the head pixels, ends with the tail pixels and uses every middle color between."""
+    cells = middle + [rng.choice(middle) for cell in range(64 - len(head) - len(middle) - len(tail))]
+    rng.shuffle(cells)
+    return np.array(head + cells + tail).reshape(8, 8, 3)
+
+
+def palette_maker(rng):
+    """Pairs of blocks in which the second reuses colors that the first left in the color table.
+
+    Each second block has nine colors, so it is a graphics block, but all or most of them are still in the
+    table from the block before, past the second block's own count of entries.
+    """
+    blocks = []
+    for pair in range(PALETTE_PAIRS):
+        kind = pair % 3
+        before = exact_colors_block(rng, 12 if kind == 2 else 8)
+        table = first_colors(before)[:8]
+        last = fresh_colors(rng, 1, first_colors(before))
+        if kind == 1:
+            # Three new colors fill entries 0 to 2, and the table's entries 3 to 7 come back after them
+            head = fresh_colors(rng, 3, first_colors(before) + last)
+            after = spread(rng, head + [head[0]], table[3:], last)
+        else:
+            after = spread(rng, [], table, last)
+        blocks += [before, after]
+    sequence = iter(blocks)
+    return lambda painter, position: next(sequence)
+
+
+def lane_stale_maker(rng):
+    """Frames of two CTUs by two block rows, with a flat band of eight rows that only one lane covers.
+
+    CTU 1 blocks 2 and 3 are flat at the band's level, so every candidate of that lane inside the band
+    scores 0. Column 33 is raised across the band, and +3/-3 pairs at columns 18, 30 and 34 give a SAD to the
+    windows that hold them. Block 2's four survivors are its first four columns, of which the fourth wins.
+    Block 3 is searched right after block 2, so the lane's entries that the merge emptied still hold score 0
+    when block 3 starts. Its survivors are its first two columns and the two after the raised column, of
+    which the last wins.
+    """
+    blocks = []
+    for lane, level in LANE_STALE_BANDS:
+        canvas = np.full((16, 128), level + 40, dtype=np.int64)
+        canvas[lane:lane + 8] = level
+        canvas[:, 33] = level + 40
+        for column in (18, 30, 34):
+            canvas[lane + 3:lane + 5, column] += np.array([3, -3])
+        canvas[8:16, 64:80] = level
+        for ctu in range(2):
+            for index in range(64):
+                column, row = block_of_index(index)
+                if row >= 2:
+                    continue
+                luma = canvas[8 * row:8 * row + 8, 64 * ctu + 8 * column:64 * ctu + 8 * column + 8]
+                if ctu == 1 and index > 3:
+                    luma = text_block(rng)[:, :, 0]
+                blocks.append(noise_block(rng, luma))
+    sequence = iter(blocks)
+    return lambda painter, position: next(sequence)
+
+
 # Schedules: the number of reconstructed blocks each source block sees
 
 def every_block(rng, blocks):
@@ -296,6 +381,23 @@ def check_left_rows(results):
         raise SystemExit(f"left_rows: CTU 1 block {index} no longer finds its copy")
 
 
+def check_palette_stale(results):
+    classes = [result.text for result in results]
+    built = [flag for pair in range(PALETTE_PAIRS) for flag in (pair % 3 != 2, False)]
+    if classes != built:
+        raise SystemExit("palette_stale: the pairs no longer have the classes they were built with")
+
+
+def check_lane_stale(results):
+    for frame, (lane, level) in enumerate(LANE_STALE_BANDS):
+        for index, planted_dx in ((2, [-48, -47, -46, -45]), (3, [-48, -47, -38, -37])):
+            result = results[32 * frame + 16 + index]
+            survivors = [(candidate.dy, candidate.dx, candidate.score) for candidate in result.survivors]
+            planted = [(lane - 8, dx, 0) for dx in planted_dx]
+            if not result.text or survivors != planted or result.winner != result.survivors[3]:
+                raise SystemExit(f"lane_stale: frame {frame} block {index} no longer has the planted survivors")
+
+
 CASE_LIST = [
     # name, seed, FRAME_SIZE, FRAME_START, blocks, block maker, lossy share, schedule, check
     ("directed_text", 1, frame_size(2, 8), 0, 144, text_maker, 0.0, every_block, None),
@@ -304,6 +406,10 @@ CASE_LIST = [
     ("frame_edge_4k", 4, frame_size(60, 270), 33, 96, mixed_maker, 0.2, every_block, None),
     ("lane_lists", 5, frame_size(2, 8), 0, 73, lane_list_maker, 0.0, every_block, check_lane_lists),
     ("left_rows", 6, frame_size(2, 8), 0, 75, left_rows_maker, 0.0, left_rows_schedule, check_left_rows),
+    ("palette_stale", 7, frame_size(2, 8), 0, 2 * PALETTE_PAIRS, palette_maker, 0.0, every_block,
+     check_palette_stale),
+    ("lane_stale", 8, frame_size(2, 2), 0, 32 * len(LANE_STALE_BANDS), lane_stale_maker, 0.0, every_block,
+     check_lane_stale),
 ]
 
 

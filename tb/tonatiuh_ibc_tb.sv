@@ -1383,6 +1383,8 @@ module tonatiuh_ibc_tb;
     run_case("ties");
     run_case("lane_lists");
     run_case("left_rows");
+    run_case("palette_stale");
+    run_case("lane_stale");
     finish_traffic();
   endtask
 
