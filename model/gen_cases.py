@@ -192,10 +192,16 @@ LANE_PLANTS = [
 ]
 
 # Block pairs of the color table case
-PALETTE_PAIRS = 12
+PALETTE_PAIRS = 14
 
-# Lane whose rows, at block row 1, hold the flat band, and the band's level, for each frame
-LANE_STALE_BANDS = [(6, 100), (1, 150)]
+# For each frame: the lane whose rows, at block row 1, hold the flat band, the band's level, the raised
+# column, the columns of the +3/-3 pairs, and the dx of block 3's survivors
+LANE_STALE_BANDS = [
+    (6, 100, 33, (18, 30, 34), [-48, -47, -38, -37]),
+    (1, 150, 33, (18, 30, 34), [-48, -47, -38, -37]),
+    (6, 60, 34, (18, 31), [-48, -47, -46, -37]),
+    (1, 90, 34, (18, 31), [-48, -47, -46, -37]),
+]
 
 # CTU 1 block and the top-left pixel of its copy in CTU 0
 LEFT_ROWS_PLANT = (10, (52, 27))
@@ -291,16 +297,21 @@ def spread(rng, head, middle, tail):
 def palette_maker(rng):
     """Pairs of blocks in which the second reuses colors that the first left in the color table.
 
-    Each second block has nine colors, so it is a graphics block, but all or most of them are still in the
-    table from the block before, past the second block's own count of entries.
+    Each second block has nine colors, so it is a graphics block. In the first eight pairs, pixel k of the
+    second block's first beat has the color of the first block's entry (p + 2k) mod 8, and nowhere else, so
+    the pairs together put every table entry at every pixel of a beat. In the others, all or most colors of
+    the second block are still in the table, past its own count of entries.
     """
     blocks = []
     for pair in range(PALETTE_PAIRS):
-        kind = pair % 3
-        before = exact_colors_block(rng, 12 if kind == 2 else 8)
+        kind = pair - 8 if pair >= 8 else None
+        before = exact_colors_block(rng, 12 if kind is not None and kind % 3 == 2 else 8)
         table = first_colors(before)[:8]
         last = fresh_colors(rng, 1, first_colors(before))
-        if kind == 1:
+        if kind is None:
+            head = [table[(pair + 2 * k) % 8] for k in range(4)]
+            after = spread(rng, head, fresh_colors(rng, 5, first_colors(before)), [])
+        elif kind % 3 == 1:
             # Three new colors fill entries 0 to 2, and the table's entries 3 to 7 come back after them
             head = fresh_colors(rng, 3, first_colors(before) + last)
             after = spread(rng, head + [head[0]], table[3:], last)
@@ -315,18 +326,18 @@ def lane_stale_maker(rng):
     """Frames of two CTUs by two block rows, with a flat band of eight rows that only one lane covers.
 
     CTU 1 blocks 2 and 3 are flat at the band's level, so every candidate of that lane inside the band
-    scores 0. Column 33 is raised across the band, and +3/-3 pairs at columns 18, 30 and 34 give a SAD to the
-    windows that hold them. Block 2's four survivors are its first four columns, of which the fourth wins.
-    Block 3 is searched right after block 2, so the lane's entries that the merge emptied still hold score 0
-    when block 3 starts. Its survivors are its first two columns and the two after the raised column, of
-    which the last wins.
+    scores 0, except those whose window holds the raised column. The +3/-3 pairs give a SAD to the windows
+    that hold them. Block 2's four survivors are its first four columns, of which the fourth wins. Block 3
+    is searched right after block 2, so the lane's entries that the merge emptied still hold score 0 when
+    block 3 starts. Its survivors are its first two or three columns and the first one or two after the
+    raised column, of which the last wins.
     """
     blocks = []
-    for lane, level in LANE_STALE_BANDS:
+    for lane, level, raised, pairs, survivor_dx in LANE_STALE_BANDS:
         canvas = np.full((16, 128), level + 40, dtype=np.int64)
         canvas[lane:lane + 8] = level
-        canvas[:, 33] = level + 40
-        for column in (18, 30, 34):
+        canvas[:, raised] = level + 40
+        for column in pairs:
             canvas[lane + 3:lane + 5, column] += np.array([3, -3])
         canvas[8:16, 64:80] = level
         for ctu in range(2):
@@ -383,14 +394,14 @@ def check_left_rows(results):
 
 def check_palette_stale(results):
     classes = [result.text for result in results]
-    built = [flag for pair in range(PALETTE_PAIRS) for flag in (pair % 3 != 2, False)]
+    built = [flag for pair in range(PALETTE_PAIRS) for flag in (pair < 8 or (pair - 8) % 3 != 2, False)]
     if classes != built:
         raise SystemExit("palette_stale: the pairs no longer have the classes they were built with")
 
 
 def check_lane_stale(results):
-    for frame, (lane, level) in enumerate(LANE_STALE_BANDS):
-        for index, planted_dx in ((2, [-48, -47, -46, -45]), (3, [-48, -47, -38, -37])):
+    for frame, (lane, level, raised, pairs, survivor_dx) in enumerate(LANE_STALE_BANDS):
+        for index, planted_dx in ((2, [-48, -47, -46, -45]), (3, survivor_dx)):
             result = results[32 * frame + 16 + index]
             survivors = [(candidate.dy, candidate.dx, candidate.score) for candidate in result.survivors]
             planted = [(lane - 8, dx, 0) for dx in planted_dx]
