@@ -203,6 +203,9 @@ LANE_STALE_BANDS = [
     (1, 90, 34, (18, 31), [-48, -47, -46, -37]),
 ]
 
+# Levels of CTU 1 blocks 2 and 3 in the last frame of the case
+LANE_STALE_SPLIT = (100, 160)
+
 # CTU 1 block and the top-left pixel of its copy in CTU 0
 LEFT_ROWS_PLANT = (10, (52, 27))
 
@@ -349,8 +352,40 @@ def lane_stale_maker(rng):
                 if ctu == 1 and index > 3:
                     luma = text_block(rng)[:, :, 0]
                 blocks.append(noise_block(rng, luma))
+    blocks += split_frame(rng)
     sequence = iter(blocks)
     return lambda painter, position: next(sequence)
+
+
+def split_frame(rng):
+    """Frame in which block 2 takes its survivors from lane 5 and leaves two entries of score 0 in lane 6.
+
+    Block 2's level covers rows 5 to 12 of columns 40 to 50 and row 13 of columns 40 to 48, so lane 5 has
+    four windows at score 0 and lane 6 two, and the merge takes nothing from lane 6. Block 3's level covers
+    rows 6 to 13 of columns 24 to 33 and of columns 52 to 59, so its only windows at score 0 are lane 6's
+    first three columns and column 52, the one that wins. A +3/-3 pair at column 31 gives the first three
+    a SAD.
+    """
+    first, second = LANE_STALE_SPLIT
+    canvas = np.full((16, 128), 30, dtype=np.int64)
+    canvas[5:13, 40:51] = first
+    canvas[13, 40:49] = first
+    canvas[6:14, 24:34] = second
+    canvas[6:14, 52:60] = second
+    canvas[9:11, 31] += np.array([3, -3])
+    canvas[8:16, 64:72] = first
+    canvas[8:16, 72:80] = second
+    blocks = []
+    for ctu in range(2):
+        for index in range(64):
+            column, row = block_of_index(index)
+            if row >= 2:
+                continue
+            luma = canvas[8 * row:8 * row + 8, 64 * ctu + 8 * column:64 * ctu + 8 * column + 8]
+            if ctu == 1 and index > 3:
+                luma = text_block(rng)[:, :, 0]
+            blocks.append(noise_block(rng, luma))
+    return blocks
 
 
 # Schedules: the number of reconstructed blocks each source block sees
@@ -407,6 +442,14 @@ def check_lane_stale(results):
             planted = [(lane - 8, dx, 0) for dx in planted_dx]
             if not result.text or survivors != planted or result.winner != result.survivors[3]:
                 raise SystemExit(f"lane_stale: frame {frame} block {index} no longer has the planted survivors")
+    frame = len(LANE_STALE_BANDS)
+    for index, lane, planted_dx in ((2, 5, [-24, -23, -22, -21]), (3, 6, [-48, -47, -46, -20])):
+        result = results[32 * frame + 16 + index]
+        survivors = [(candidate.dy, candidate.dx, candidate.score) for candidate in result.survivors]
+        if survivors != [(lane - 8, dx, 0) for dx in planted_dx]:
+            raise SystemExit(f"lane_stale: frame {frame} block {index} no longer has the planted survivors")
+    if results[32 * frame + 19].winner != results[32 * frame + 19].survivors[3]:
+        raise SystemExit(f"lane_stale: frame {frame} block 3 no longer picks its fourth survivor")
 
 
 CASE_LIST = [
@@ -419,7 +462,7 @@ CASE_LIST = [
     ("left_rows", 6, frame_size(2, 8), 0, 75, left_rows_maker, 0.0, left_rows_schedule, check_left_rows),
     ("palette_stale", 7, frame_size(2, 8), 0, 2 * PALETTE_PAIRS, palette_maker, 0.0, every_block,
      check_palette_stale),
-    ("lane_stale", 8, frame_size(2, 2), 0, 32 * len(LANE_STALE_BANDS), lane_stale_maker, 0.0, every_block,
+    ("lane_stale", 8, frame_size(2, 2), 0, 32 * len(LANE_STALE_BANDS) + 32, lane_stale_maker, 0.0, every_block,
      check_lane_stale),
 ]
 
