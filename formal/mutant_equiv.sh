@@ -63,8 +63,11 @@ while read -r name patch top sources; do
     mark "$name" FAIL
     continue
   fi
+  # Clock the gate's latch apart from the flops in a check that reads it
+  multiclock=off
+  [[ " $sources " == *" formal/clock_gate_latch.sv "* ]] && multiclock=on
   {
-    printf '[options]\nmode prove\ntimeout %s\n\n' "$timeout"
+    printf '[options]\nmode prove\nmulticlock %s\ntimeout %s\n\n' "$multiclock" "$timeout"
     printf '[engines]\nabc pdr\n\n'
     printf '[script]\n'
     printf 'read_slang -j 1 --top %s %s\n' "$top" "${reads[*]}"
