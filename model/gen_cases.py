@@ -8,7 +8,7 @@ from pathlib import Path
 import numpy as np
 
 sys.path.insert(0, str(Path(__file__).resolve().parent))
-from tonatiuh_model import Frame, Stream, TonatiuhModel, beats_from_pixels, rows_from_luma  # noqa: E402
+from tonatiuh_model import Frame, block_of_index, Stream, TonatiuhModel, beats_from_pixels, rows_from_luma  # noqa: E402
 
 CASE_DIR = Path(__file__).resolve().parent.parent / "tests" / "cases"
 LANES = 8
@@ -191,6 +191,21 @@ LANE_PLANTS = [
     (8, [(16, 12), (24, 12), (32, 12)], (40, 20), [-4, -4, -4, 4]),
 ]
 
+# Block pairs of the color table case
+PALETTE_PAIRS = 14
+
+# For each frame: the lane whose rows, at block row 1, hold the flat band, the band's level, the raised
+# column, the columns of the +3/-3 pairs, and the dx of block 3's survivors
+LANE_STALE_BANDS = [
+    (6, 100, 33, (18, 30, 34), [-48, -47, -38, -37]),
+    (1, 150, 33, (18, 30, 34), [-48, -47, -38, -37]),
+    (6, 60, 34, (18, 31), [-48, -47, -46, -37]),
+    (1, 90, 34, (18, 31), [-48, -47, -46, -37]),
+]
+
+# Levels of CTU 1 blocks 2 and 3 in the last frame of the case
+LANE_STALE_SPLIT = (100, 160)
+
 # CTU 1 block and the top-left pixel of its copy in CTU 0
 LEFT_ROWS_PLANT = (10, (52, 27))
 
@@ -275,6 +290,120 @@ def odd_rows_maker(rng):
             return noise_block(rng, ctus[1][y:y + 8, x - 64:x - 56])
         return noise_block(rng, np.array([[rng.randrange(256) for x in range(8)] for y in range(8)]))
     return make
+def first_colors(pixels):
+    """Distinct colors of a block in beat order, which is the order the color table fills in."""
+    colors = []
+    for pixel in np.asarray(pixels).reshape(64, 3).tolist():
+        if pixel not in colors:
+            colors.append(pixel)
+    return colors
+
+
+def fresh_colors(rng, count, taken):
+    colors = []
+    while len(colors) < count:
+        color = random_color(rng)
+        if color not in taken and color not in colors:
+            colors.append(color)
+    return colors
+
+
+def spread(rng, head, middle, tail):
+    """Block that starts with the head pixels, ends with the tail pixels and uses every middle color between."""
+    cells = middle + [rng.choice(middle) for cell in range(64 - len(head) - len(middle) - len(tail))]
+    rng.shuffle(cells)
+    return np.array(head + cells + tail).reshape(8, 8, 3)
+
+
+def palette_maker(rng):
+    """Pairs of blocks in which the second reuses colors that the first left in the color table.
+
+    Each second block has nine colors, so it is a graphics block. In the first eight pairs, pixel k of the
+    second block's first beat has the color of the first block's entry (p + 2k) mod 8, and nowhere else, so
+    the pairs together put every table entry at every pixel of a beat. In the others, all or most colors of
+    the second block are still in the table, past its own count of entries.
+    """
+    blocks = []
+    for pair in range(PALETTE_PAIRS):
+        kind = pair - 8 if pair >= 8 else None
+        before = exact_colors_block(rng, 12 if kind is not None and kind % 3 == 2 else 8)
+        table = first_colors(before)[:8]
+        last = fresh_colors(rng, 1, first_colors(before))
+        if kind is None:
+            head = [table[(pair + 2 * k) % 8] for k in range(4)]
+            after = spread(rng, head, fresh_colors(rng, 5, first_colors(before)), [])
+        elif kind % 3 == 1:
+            # Three new colors fill entries 0 to 2, and the table's entries 3 to 7 come back after them
+            head = fresh_colors(rng, 3, first_colors(before) + last)
+            after = spread(rng, head + [head[0]], table[3:], last)
+        else:
+            after = spread(rng, [], table, last)
+        blocks += [before, after]
+    sequence = iter(blocks)
+    return lambda painter, position: next(sequence)
+
+
+def lane_stale_maker(rng):
+    """Frames of two CTUs by two block rows, with a flat band of eight rows that only one lane covers.
+
+    CTU 1 blocks 2 and 3 are flat at the band's level, so every candidate of that lane inside the band
+    scores 0, except those whose window holds the raised column. The +3/-3 pairs give a SAD to the windows
+    that hold them. Block 2's four survivors are its first four columns, of which the fourth wins. Block 3
+    is searched right after block 2, so the lane's entries that the merge emptied still hold score 0 when
+    block 3 starts. Its survivors are its first two or three columns and the first one or two after the
+    raised column, of which the last wins.
+    """
+    blocks = []
+    for lane, level, raised, pairs, survivor_dx in LANE_STALE_BANDS:
+        canvas = np.full((16, 128), level + 40, dtype=np.int64)
+        canvas[lane:lane + 8] = level
+        canvas[:, raised] = level + 40
+        for column in pairs:
+            canvas[lane + 3:lane + 5, column] += np.array([3, -3])
+        canvas[8:16, 64:80] = level
+        for ctu in range(2):
+            for index in range(64):
+                column, row = block_of_index(index)
+                if row >= 2:
+                    continue
+                luma = canvas[8 * row:8 * row + 8, 64 * ctu + 8 * column:64 * ctu + 8 * column + 8]
+                if ctu == 1 and index > 3:
+                    luma = text_block(rng)[:, :, 0]
+                blocks.append(noise_block(rng, luma))
+    blocks += split_frame(rng)
+    sequence = iter(blocks)
+    return lambda painter, position: next(sequence)
+
+
+def split_frame(rng):
+    """Frame in which block 2 takes its survivors from lane 5 and leaves two entries of score 0 in lane 6.
+
+    Block 2's level covers rows 5 to 12 of columns 40 to 50 and row 13 of columns 40 to 48, so lane 5 has
+    four windows at score 0 and lane 6 two, and the merge takes nothing from lane 6. Block 3's level covers
+    rows 6 to 13 of columns 24 to 33 and of columns 52 to 59, so its only windows at score 0 are lane 6's
+    first three columns and column 52, the one that wins. A +3/-3 pair at column 31 gives the first three
+    a SAD.
+    """
+    first, second = LANE_STALE_SPLIT
+    canvas = np.full((16, 128), 30, dtype=np.int64)
+    canvas[5:13, 40:51] = first
+    canvas[13, 40:49] = first
+    canvas[6:14, 24:34] = second
+    canvas[6:14, 52:60] = second
+    canvas[9:11, 31] += np.array([3, -3])
+    canvas[8:16, 64:72] = first
+    canvas[8:16, 72:80] = second
+    blocks = []
+    for ctu in range(2):
+        for index in range(64):
+            column, row = block_of_index(index)
+            if row >= 2:
+                continue
+            luma = canvas[8 * row:8 * row + 8, 64 * ctu + 8 * column:64 * ctu + 8 * column + 8]
+            if ctu == 1 and index > 3:
+                luma = text_block(rng)[:, :, 0]
+            blocks.append(noise_block(rng, luma))
+    return blocks
 
 
 # Schedules: the number of reconstructed blocks each source block sees
@@ -325,6 +454,29 @@ def check_odd_rows(results):
         found = None if winner is None else (result.position.x + winner.dx, result.position.y + winner.dy - top, winner.sad)
         if (found != (x, y, 0) or result.ranking[1].score == 0 or not 113 <= x <= 120 or not 41 <= y <= 55):
             raise SystemExit(f"frame_edge_odd_rows: CTU 2 block {index} no longer finds its copy over block (7, 6) of CTU 1")
+def check_palette_stale(results):
+    classes = [result.text for result in results]
+    built = [flag for pair in range(PALETTE_PAIRS) for flag in (pair < 8 or (pair - 8) % 3 != 2, False)]
+    if classes != built:
+        raise SystemExit("palette_stale: the pairs no longer have the classes they were built with")
+
+
+def check_lane_stale(results):
+    for frame, (lane, level, raised, pairs, survivor_dx) in enumerate(LANE_STALE_BANDS):
+        for index, planted_dx in ((2, [-48, -47, -46, -45]), (3, survivor_dx)):
+            result = results[32 * frame + 16 + index]
+            survivors = [(candidate.dy, candidate.dx, candidate.score) for candidate in result.survivors]
+            planted = [(lane - 8, dx, 0) for dx in planted_dx]
+            if not result.text or survivors != planted or result.winner != result.survivors[3]:
+                raise SystemExit(f"lane_stale: frame {frame} block {index} no longer has the planted survivors")
+    frame = len(LANE_STALE_BANDS)
+    for index, lane, planted_dx in ((2, 5, [-24, -23, -22, -21]), (3, 6, [-48, -47, -46, -20])):
+        result = results[32 * frame + 16 + index]
+        survivors = [(candidate.dy, candidate.dx, candidate.score) for candidate in result.survivors]
+        if survivors != [(lane - 8, dx, 0) for dx in planted_dx]:
+            raise SystemExit(f"lane_stale: frame {frame} block {index} no longer has the planted survivors")
+    if results[32 * frame + 19].winner != results[32 * frame + 19].survivors[3]:
+        raise SystemExit(f"lane_stale: frame {frame} block 3 no longer picks its fourth survivor")
 
 
 CASE_LIST = [
@@ -336,6 +488,10 @@ CASE_LIST = [
     ("lane_lists", 5, frame_size(2, 8), 0, 73, lane_list_maker, 0.0, every_block, check_lane_lists),
     ("left_rows", 6, frame_size(2, 8), 0, 75, left_rows_maker, 0.0, left_rows_schedule, check_left_rows),
     ("frame_edge_odd_rows", 7, frame_size(3, 15), 1, 168, odd_rows_maker, 0.0, every_block, check_odd_rows),
+    ("palette_stale", 7, frame_size(2, 8), 0, 2 * PALETTE_PAIRS, palette_maker, 0.0, every_block,
+     check_palette_stale),
+    ("lane_stale", 8, frame_size(2, 2), 0, 32 * len(LANE_STALE_BANDS) + 32, lane_stale_maker, 0.0, every_block,
+     check_lane_stale),
 ]
 
 
