@@ -84,8 +84,11 @@ other beat is ignored.
 
 ``src_ready`` is 0 during a core reset, while both source buffers are in
 use, and, from a memory-test request until the test ends, at every block
-boundary (a block already started is taken whole). The port has a skid
-buffer of two beats.
+boundary (a block already started is taken whole). In revision 1.2 it is
+also 0 while a block that starts a frame waits for the reconstruction
+stream to take the previous frame's geometry (specification, Frame
+geometry). One or two beats of that block are taken before it falls. The
+port has a skid buffer of two beats.
 
 Vector port
 -----------
@@ -129,7 +132,10 @@ stream.
   its current or left CTU. The block's CTU is known only from its first
   row, so up to two rows are accepted before ``rec_ready`` falls,
 * from a memory-test request until the test ends, at every block
-  boundary.
+  boundary,
+* in revision 1.2, while the first row of a block that starts a frame
+  waits for the source stream to start that frame (specification, Frame
+  geometry). One or two rows are taken before it falls.
 
 A block of the CTU that a slot already holds never waits for a search, so
 late blocks of the left CTU are accepted while the next CTU is searched.
@@ -151,6 +157,8 @@ reconstructed block B and a running search of S    S sees B by the visibility ru
 new CTU in a slot and a search that uses it        the block waits, with ``rec_ready`` at 0, as above
 memory-test request and traffic                    the test waits for the engine to be idle, then runs, then the map is cleared
 ``mbist_start`` and ``MBIST_CTRL.START`` together  one test runs
+write to a frame register and a frame start        the source stream's frame start takes the registers' values at its edge
+source and reconstruction frame starts             the n-th reconstruction frame takes the n-th source frame's geometry (revision 1.2)
 a start while a test runs or waits                 ignored
 AXI4-Lite write and read at the same time          the write is performed first, so the read returns the new value
 two AXI4-Lite writes                               performed in the order of their write addresses
@@ -172,7 +180,7 @@ read-only register return ``OKAY`` and change nothing. Reserved bits read
 =======  ================  ======  ==========  ===========================================================================================================
 Address  Register          Access  Reset       Fields
 =======  ================  ======  ==========  ===========================================================================================================
-0x000    ``ID``            RO      0x1BC00100  block identifier and version
+0x000    ``ID``            RO      0x1BC00102  ``[31:16]`` block identifier ``0x1BC0``, ``[15:0]`` RTL revision
 0x004    ``FRAME_SIZE``    RW      0x010E003C  ``[6:0]`` ``WIDTH_CTUS``, 1 to 64; ``[24:16]`` ``HEIGHT_BLOCKS``, block rows, 1 to 511
 0x008    ``FRAME_START``   RW      0x00000000  ``[5:0]`` ``START_CTU_ROW``
 0x00C    ``MBIST_CTRL``    WO      0x00000000  ``[0]`` ``START``: writing 1 requests a memory test; reads 0
@@ -183,15 +191,33 @@ Address  Register          Access  Reset       Fields
 0x020    ``CONFIG``        RO      LANES       ``[3:0]`` number of lanes
 =======  ================  ======  ==========  ===========================================================================================================
 
+``ID`` reads ``0x1BC00100`` in revision 1.1 and ``0x1BC00102`` in revision
+1.2.
+
 The reset value of ``FRAME_SIZE`` is a 3840 x 2160 frame: 60 CTUs and 270
-block rows. Each stream samples ``FRAME_SIZE`` and ``FRAME_START`` at its
-own frame start, so a change takes effect at the next frame. Values
-outside the stated ranges give undefined block positions. The map's slot
-tags carry only the frame parity, so a tag that no block replaces for two
-frame starts can match again. That cannot happen while every frame is at
-least two CTUs wide and both streams carry every frame. Reset the core
-domain between the last block of one geometry and the first block of the
-next when you change ``FRAME_SIZE`` or ``FRAME_START``.
+block rows. ``START_CTU_ROW`` must lie inside the frame, below
+``HEIGHT_BLOCKS / 8`` rounded up. Values outside the stated ranges give
+undefined block positions.
+
+In revision 1.2 you can change ``FRAME_SIZE`` and ``FRAME_START`` at any
+time, with no reset. The source stream samples them at its frame start,
+and the reconstruction stream takes the same values from the source
+stream (specification, Frame geometry). A change takes effect at the next
+source frame start. A write whose response arrives before the first beat
+of a frame is offered applies to that frame, and one whose address and
+data are accepted after the last beat of the frame's first block applies
+to the next frame.
+
+In revision 1.1 each stream samples ``FRAME_SIZE`` and ``FRAME_START`` at
+its own frame start, so a change takes effect at the next frame of each
+stream. The map's slot tags carry only the frame parity, so a tag that no
+block replaces for two frame starts can match again. That cannot happen
+while every frame is at least two CTUs wide and both streams carry every
+frame. In revision 1.1 only, reset the core domain between the last block
+of one geometry and the first block of the next when you change
+``FRAME_SIZE`` or ``FRAME_START``, and write them only while no frame
+start of either stream can fall between the write and the other stream's
+frame start.
 
 The read-only registers show the core domain's state and read their reset
 value during a core reset.
@@ -213,7 +239,10 @@ Memory test
 ``mbist_start`` at 1 for one or more ``clk`` cycles requests a test, as
 does writing 1 to ``MBIST_CTRL.START``. The test starts when the engine is
 idle: no source or reconstructed block partly accepted, no block in the
-signature step, search or SAD check, and no update running. A result
+signature step, search or SAD check, and no update running. In revision
+1.2 a block that waits at a frame start does not count as partly
+accepted. It waits through the test, with its port closed, and ``STATUS``
+bit 0 does not count it either. A result
 waiting at the vector port does not delay it. ``mbist_done`` and
 ``STATUS[2]`` fall at the start and rise at the end, and ``mbist_fail``
 then shows whether any macro failed. Both hold until the next start or a

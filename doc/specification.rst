@@ -36,8 +36,10 @@ last CTU row of a 3840 x 2160 frame holds only block rows 0 to 5 of each
 CTU (48 lines).
 
 Each stream tracks its own position from its start-of-frame flag. A frame
-starts at CTU row ``START_CTU_ROW`` (register ``FRAME_START``), column 0,
-and the stream samples the frame registers there. A block starts a frame
+starts at CTU row ``START_CTU_ROW`` (register ``FRAME_START``), column 0.
+In revision 1.1 each stream samples the frame registers there. In revision
+1.2 the source stream samples them and the reconstruction stream takes
+them from it (Frame geometry). A block starts a frame
 when it carries the flag, when it follows the last block of a frame, or
 when it is the stream's first block after a core reset. Each stream keeps
 a frame parity bit, which is 0 after a core reset and toggles once at every
@@ -312,15 +314,164 @@ port.
 A reset of the core domain alone clears the engine: both streams' positions
 and parities, all buffers, the map, the vector output and the memory-test
 state. The registers keep their values. The engine samples the frame
-registers again at the next frame start of each stream.
+registers again at the next frame start of each stream (in revision 1.2,
+at the source stream's, with the hand-over of Frame geometry).
 
 A reset of the control domain alone clears the registers and the AXI4-Lite
 slave. The engine keeps running with the frame configuration that each
-stream sampled at its last frame start.
+stream sampled at its last frame start (in revision 1.2, that the source
+stream sampled).
 
 No port accepts a transfer while the logic behind it is in reset, and
 every clock gate's enable is ORed with its domain's reset, so gated
 registers see the reset too.
+
+Frame geometry (revision 1.2)
+-----------------------------
+
+In revision 1.1 each stream sampled ``FRAME_SIZE`` and ``FRAME_START`` at
+its own frame start, and the firmware had to reset the core domain between
+frames of different geometry (interface specification, Registers).
+Revision 1.2 removes that rule in hardware. Only the source stream reads
+the frame registers. The reconstruction stream takes each frame's geometry
+from the source stream, so both streams place the blocks of one frame with
+the same geometry, and the map drops the slot tags that earlier frames
+left behind. Everything else in this specification applies to both
+revisions.
+
+Hand-over
+~~~~~~~~~
+
+The source stream starts a frame at the edge at which the first beat of
+the frame's first block enters the engine, that is, leaves the source
+port's skid buffer for the palette classifier and the signature generator.
+At that edge it samples ``WIDTH_CTUS``, ``HEIGHT_BLOCKS`` and
+``START_CTU_ROW`` as the frame's geometry, toggles its frame parity and
+sets the hand-over flag. The flag says that the reconstruction stream has
+not yet taken this geometry.
+
+The reconstruction stream starts a frame with the first row of a block
+that starts a frame, as in revision 1.1. When the hand-over flag is set at
+that row, the stream takes the source stream's geometry in the same cycle
+and clears the flag. When it is clear, the source stream has not started
+the frame yet. The row then waits in the skid buffer and takes the
+geometry in the cycle after the source stream's frame start. Its parity
+toggles at the row in both cases.
+
+A source block that starts a frame waits at the head of the skid buffer,
+with nothing of it in the engine, while the hand-over flag is still set,
+that is, while the reconstruction stream has not yet started the source
+stream's current frame. When the source stream starts frame n, the
+reconstruction stream has therefore started frame n - 1 and no later one.
+The source stream leads by at most one frame, however small the frames
+and however late the reconstruction.
+
+======================================  ============================  ==================================
+Event                                   Hand-over flag                Port
+======================================  ============================  ==================================
+source frame start, flag clear          set                           --
+source frame start, flag set            unchanged, the block waits    ``src_ready`` 0 from the next edge
+reconstruction frame start, flag set    cleared                       --
+reconstruction frame start, flag clear  unchanged, the row waits      ``rec_ready`` 0 from the next edge
+======================================  ============================  ==================================
+
+A waiting source block has one or two beats in the skid buffer, and a
+waiting reconstructed block one or two rows. Both ports stay closed until
+the block moves on.
+
+Slot tags
+~~~~~~~~~
+
+While the hand-over flag is set, every slot whose tag carries the source
+stream's new parity is dropped (its valid bit cleared) at each edge. Such
+a tag was written two or more frames earlier, because the reconstruction
+stream is still in the previous frame and writes tags of the previous
+parity. The first block of that slot's CTU in the current frame then
+retags the slot and clears its 64 bits, as for any slot that holds another
+CTU.
+
+A search in flight at a source frame start sees what it saw in revision
+1.1. The two source buffers hold at most the starting block and the one
+before it, which belongs to the previous frame, whose tags carry the other
+parity and stay. An older block can still wait in the SAD check to hand
+its result to the vector port, but its searches and bank reads are done,
+so dropping the tag of its CTU changes nothing for it. A search of a block
+of frame n sees only blocks that the reconstruction stream sent in frame
+n, in the block's own CTU and the CTU to its left. A reconstructed block's frame start changes no tag and
+no map bit, and the retag of its slot waits for the searches that use the
+old CTU, as before.
+
+Register writes and resets
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+A write to ``FRAME_SIZE`` or ``FRAME_START`` takes effect at the next
+source frame start. A write whose response arrives before the first beat
+of a frame is offered applies to that frame. A write whose address and
+data are both accepted after the last beat of the frame's first block has
+been accepted applies to the next frame. Between the two, either value can
+be taken, and the frame takes the values that the registers hold at the
+edge of its source frame start, so a frame that starts between a write to
+``FRAME_SIZE`` and one to ``FRAME_START`` takes the new value of the first
+and the old value of the second. A write that falls between the two
+streams' frame starts never changes the geometry of the frame that either
+stream is in.
+
+A control reset returns the registers to their reset values, like a write
+of those values, and changes neither the sampled geometry nor the
+hand-over flag.
+
+A core reset clears both streams' positions and parities, the hand-over
+flag, a waiting row and the map, and leaves the registers. The first block
+of each stream then starts a frame. The source stream samples the
+registers, and the reconstruction stream takes them from it, waiting if
+its first row comes first.
+
+Memory test
+~~~~~~~~~~~
+
+A block that waits at a frame start counts as idle for the memory test and
+for ``STATUS`` bit 0, because nothing of it has entered the engine. The
+test can therefore start while such a block waits, and the block moves on
+after the test, when the other stream reaches its frame start. Its port
+stays closed meanwhile.
+
+No lock-up
+~~~~~~~~~~
+
+The source stream waits only while the flag is set and the reconstruction
+stream only while it is clear, so the two never wait for each other. A
+waiting source block needs the reconstructed blocks of the previous frame
+up to that frame's first block, and the results of blocks already in the
+engine. A waiting reconstructed block needs only the source stream's next
+frame start. An intra loop in which reconstructed block k follows result k
+can always supply them, and so can one that waits for the results of a
+whole coding unit, because a coding unit never crosses a frame. The memory
+test does not wait for a waiting block.
+
+This holds while both streams carry the same blocks with the same
+flagged frame starts, as the interface specification requires, and while
+the register values are inside their stated ranges. Outside them block
+positions are undefined and a stream can stop until a core reset, which
+clears both.
+
+Registers
+~~~~~~~~~
+
+The width and height need no hand-over copy. The source stream's own
+sampled width and height keep the frame's values until its next frame
+start, and that start waits until the reconstruction stream has taken
+them.
+
+================================  ====  ===========================================================
+Register                          Bits  Function
+================================  ====  ===========================================================
+``u_src_ingress.start_row``       6     ``START_CTU_ROW`` sampled at the source frame start
+``u_src_ingress.frame_ahead``     1     hand-over flag
+``u_rec_ingress.start_wait``      1     a first row waits for the source stream's frame start
+================================  ====  ===========================================================
+
+These eight flops are all that revision 1.2 adds. The ``ID`` register reads
+``0x1BC00102`` (interface specification, Registers).
 
 Clocks
 ------
@@ -450,7 +601,10 @@ RTL freeze
 The RTL is frozen. The first full pass through the flow and the sign-off
 called for no change to it, so the freeze holds the RTL of the first
 sign-off. A later RTL change needs a reason from a report, a review or a
-failing test, written in its commit message.
+failing test, written in its commit message. Revision 1.2 changes the
+function (Frame geometry) as an ECO on the released database. Its RTL is
+a patch in ``eco/`` that the build applies to a copy, so the released RTL
+stays as it is.
 
 Floorplan
 ---------
