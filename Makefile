@@ -384,3 +384,21 @@ ci-flow: $(BUILD_DIR)/4_global_place.odb check-floorplan-faults
 # The README's test command: model, cases, function checks, reset check, the flow through global placement, early sign-off
 ci:
 	bash scripts/ci.sh
+
+# Revision 1.2: the released RTL, bench and model with the frame-geometry patches, in a copy under build/
+# A patch that does not apply exactly, with no fuzz, stops the target.
+ECO_GEOMETRY_DIR ?= build/eco_geometry
+ECO_GEOMETRY_PATCHES := eco/geometry_rtl.patch eco/geometry_tb.patch
+.PHONY: eco-source
+
+eco-source:
+	rm -rf $(ECO_GEOMETRY_DIR)/src $(ECO_GEOMETRY_DIR)/design.json
+	mkdir -p $(ECO_GEOMETRY_DIR)/src/tests
+	cp -r rtl tb model $(ECO_GEOMETRY_DIR)/src/
+	cp -r tests/cases $(ECO_GEOMETRY_DIR)/src/tests/
+	@for patch in $(ECO_GEOMETRY_PATCHES); do \
+	  echo "== $$patch"; \
+	  patch -p1 --fuzz=0 --no-backup-if-mismatch -d $(ECO_GEOMETRY_DIR)/src < $$patch || { echo "eco-source: $$patch does not apply"; exit 1; }; \
+	done
+	python3 eco/geometry_design.py design.json $(ECO_GEOMETRY_DIR)/src > $(ECO_GEOMETRY_DIR)/design.json.new
+	mv $(ECO_GEOMETRY_DIR)/design.json.new $(ECO_GEOMETRY_DIR)/design.json
