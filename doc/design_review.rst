@@ -105,3 +105,57 @@ testbench run (``+test=NAME``) or flow step that covers it.
 
 A correction without a fault: a pass reads 55 columns in 56 cycles, so a
 text search takes 116 cycles with one update inside it, within 128.
+
+Revision 1.2
+------------
+
+The plan of revision 1.2 (specification, Frame geometry) was reviewed by
+working concrete cases through it. Every finding below held. None of them
+needed an RTL change, because the RTL already required the valid bit
+wherever it reads a tag, and the fixes are in the specification, the
+interface specification and the testbench.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 15
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - Widths 2, 1, 2 from CTU row 0, each one CTU row, under an intra loop that takes result k + 1 only after reconstructed block k. The third frame drops slot 1's tag, whose row and column still match the frame's CTU (1, 0). If the retag wait compared them without the valid bit, the first block of CTU (1, 0) would wait for that CTU's own searches and the loop would lock up
+     - critical
+     - stated that the search match, the retag decision and the retag wait all require the valid bit and compare parity, row and column, and that a slot with no valid tag never makes a block wait; the interface's wait rule is written for every frame
+     - ``frame_edge``, sequence ``serial loop`` (widths 2, 1, 2 and repeated width 1 under that loop, with the bench's deadline for a block whose CTU a slot holds)
+   * - G2
+     - A memory test requested under the same serial loop: the reconstruction port closes at the next block boundary, results stay in the engine, and the test and the loop wait for each other. The cause is in revision 1.1's test rule
+     - major
+     - none in the RTL, to keep the ECO to the frame-geometry change; the interface specification now requires every result to be taken without waiting for the reconstruction port from a test request until the test starts, for both revisions, and the lock-up argument names that rule
+     - ``mbist`` and ``frame_edge`` (memory tests with a block waiting at a frame start), whose vector port takes every result
+   * - G3
+     - ``FRAME_SIZE`` and ``FRAME_START`` written one after the other, with a frame start between them: from height 24 at row 2 to height 8 at row 0, the frame takes height 8 at row 2, outside the ranges
+     - major
+     - write order in the interface specification: ``FRAME_START`` first when the start row falls, ``FRAME_SIZE`` first when it rises
+     - ``frame_edge``, which writes both while the frame's first source block is held back, and whose frame plans stop on a geometry outside the ranges
+   * - G4
+     - Frames of two blocks and a write accepted 250 cycles after a frame start: the write applies to the frame after next, against the rule that it applies to the next. A control reset has no acceptance edge, and in the window where either value is allowed the bench cannot tell which was taken
+     - minor
+     - the rule says that such a write does not apply to that frame and applies to the first frame offered after its response; a control reset is placed by the edges at which it acts; the testbench keeps its writes and resets outside the window
+     - ``frame_edge``, sequence ``writes between the frame starts`` (writes from 0 to 121 cycles after the first source block, writes 0 to 3 cycles before the first reconstructed row, control resets at 5 and 70 cycles)
+   * - G5
+     - A reconstructed block that waits at a frame start through a memory test: the interface did not say whether it counts as reconstructed before the test
+     - minor
+     - a block counts as reconstructed at its last row, so it counts after the test
+     - ``frame_edge``, memory test while reconstructed block 528 waits, results after it checked against the model
+   * - G6
+     - The plan's test list drew start rows 0 to 3 with heights 1 to 24, which includes start rows outside the frame
+     - minor
+     - every frame of the test lies inside the ranges (row 3 with height 25, row 2 with 17 and 18, row 1 with 9 to 12), and a frame plan outside them stops the run
+     - ``frame_edge``
+   * - G7
+     - ``ID[15:0]`` read 0x0100 in revision 1.1 and 0x0102 in revision 1.2 with no stated encoding, so firmware could not tell which revision needs the core reset
+     - minor
+     - ``[15:8]`` and ``[7:0]`` are the major and minor RTL revision; revision 1.1 carries the RTL of release 1.0; firmware tests ``ID[15:0]`` against 0x0102
+     - ``regs`` and every run that reads ``ID``

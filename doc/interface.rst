@@ -139,10 +139,15 @@ stream.
 
 A block of the CTU that a slot already holds never waits for a search, so
 late blocks of the left CTU are accepted while the next CTU is searched.
-Only a block of CTU ``n + 2``, which would overwrite CTU ``n``, can wait,
-and only while a block whose left CTU is ``n`` has not finished its SAD
-check. That never depends on ``vec_ready`` for a later block, so the
-intra loop cannot lock up through this rule.
+Only a block whose slot holds a valid tag of another CTU can wait, and
+only while a block between the signature step and the end of its SAD check
+has that old CTU, with the same frame parity, row and column, as its
+current or left CTU. Within a frame that is a block of CTU ``n + 2``,
+which would overwrite CTU ``n``, waiting for a block whose left CTU is
+``n``. A slot with no valid tag, after a reset, a memory test or a drop at
+a frame start (specification, Frame geometry), never makes a block wait.
+The wait never depends on ``vec_ready`` for a later block, so the intra
+loop cannot lock up through this rule.
 
 Ordering and shared resources
 -----------------------------
@@ -165,7 +170,8 @@ two AXI4-Lite writes                               performed in the order of the
 =================================================  ============================================================================
 
 After a memory test, no search sees a block that was reconstructed before
-the test.
+the test. A block counts as reconstructed at the edge at which its last
+row is accepted.
 
 Registers
 ---------
@@ -180,7 +186,7 @@ read-only register return ``OKAY`` and change nothing. Reserved bits read
 =======  ================  ======  ==========  ===========================================================================================================
 Address  Register          Access  Reset       Fields
 =======  ================  ======  ==========  ===========================================================================================================
-0x000    ``ID``            RO      0x1BC00102  ``[31:16]`` block identifier ``0x1BC0``, ``[15:0]`` RTL revision
+0x000    ``ID``            RO      0x1BC00102  ``[31:16]`` block identifier ``0x1BC0``, ``[15:8]`` and ``[7:0]`` major and minor RTL revision
 0x004    ``FRAME_SIZE``    RW      0x010E003C  ``[6:0]`` ``WIDTH_CTUS``, 1 to 64; ``[24:16]`` ``HEIGHT_BLOCKS``, block rows, 1 to 511
 0x008    ``FRAME_START``   RW      0x00000000  ``[5:0]`` ``START_CTU_ROW``
 0x00C    ``MBIST_CTRL``    WO      0x00000000  ``[0]`` ``START``: writing 1 requests a memory test; reads 0
@@ -191,8 +197,10 @@ Address  Register          Access  Reset       Fields
 0x020    ``CONFIG``        RO      LANES       ``[3:0]`` number of lanes
 =======  ================  ======  ==========  ===========================================================================================================
 
-``ID`` reads ``0x1BC00100`` in revision 1.1 and ``0x1BC00102`` in revision
-1.2.
+``ID`` reads ``0x1BC00100`` in revision 1.1, whose RTL is that of release
+1.0 (RTL revision 1.0), and ``0x1BC00102`` in revision 1.2. Firmware that
+reads ``ID[15:0]`` at ``0x0102`` or above can change the frame geometry
+without a reset. Below that it must follow the revision 1.1 rule.
 
 The reset value of ``FRAME_SIZE`` is a 3840 x 2160 frame: 60 CTUs and 270
 block rows. ``START_CTU_ROW`` must lie inside the frame, below
@@ -204,9 +212,12 @@ time, with no reset. The source stream samples them at its frame start,
 and the reconstruction stream takes the same values from the source
 stream (specification, Frame geometry). A change takes effect at the next
 source frame start. A write whose response arrives before the first beat
-of a frame is offered applies to that frame, and one whose address and
-data are accepted after the last beat of the frame's first block applies
-to the next frame.
+of a frame is offered applies to that frame. One whose address and data
+are accepted after the last beat of the frame's first block does not, and
+applies to the first frame whose first beat is offered after its response.
+When you change both registers, write ``FRAME_START`` first if
+``START_CTU_ROW`` falls and ``FRAME_SIZE`` first if it rises, so that a
+frame that starts between the two writes still lies inside the ranges.
 
 In revision 1.1 each stream samples ``FRAME_SIZE`` and ``FRAME_START`` at
 its own frame start, so a change takes effect at the next frame of each
@@ -242,7 +253,14 @@ idle: no source or reconstructed block partly accepted, no block in the
 signature step, search or SAD check, and no update running. In revision
 1.2 a block that waits at a frame start does not count as partly
 accepted. It waits through the test, with its port closed, and ``STATUS``
-bit 0 does not count it either. A result
+bit 0 does not count it either.
+
+From a test request until the test starts, take every result that the
+vector port offers without waiting for the reconstruction port. The
+request closes the reconstruction port at the next block boundary, so an
+intra loop that takes result k + 1 only after reconstructed block k would
+keep results in the engine, and the test and the loop would wait for each
+other. This holds for both revisions. A result
 waiting at the vector port does not delay it. ``mbist_done`` and
 ``STATUS[2]`` fall at the start and rise at the end, and ``mbist_fail``
 then shows whether any macro failed. Both hold until the next start or a

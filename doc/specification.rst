@@ -390,6 +390,14 @@ parity. The first block of that slot's CTU in the current frame then
 retags the slot and clears its 64 bits, as for any slot that holds another
 CTU.
 
+Every reader of a tag requires its valid bit: the search's match of the
+current and left CTU, the retag decision, and the rule that makes a
+retagging block wait for the searches of the slot's old CTU, which
+compares parity, CTU row and column as well. A dropped slot has no old
+CTU, so it never makes a block wait, and no search can match it. No block
+in flight took its map copy while that slot matched it, because the slot's
+tag is two frames old.
+
 A search in flight at a source frame start sees what it saw in revision
 1.1. The two source buffers hold at most the starting block and the one
 before it, which belongs to the previous frame, whose tags carry the other
@@ -405,20 +413,32 @@ Register writes and resets
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 A write to ``FRAME_SIZE`` or ``FRAME_START`` takes effect at the next
-source frame start. A write whose response arrives before the first beat
-of a frame is offered applies to that frame. A write whose address and
-data are both accepted after the last beat of the frame's first block has
-been accepted applies to the next frame. Between the two, either value can
-be taken, and the frame takes the values that the registers hold at the
-edge of its source frame start, so a frame that starts between a write to
-``FRAME_SIZE`` and one to ``FRAME_START`` takes the new value of the first
-and the old value of the second. A write that falls between the two
-streams' frame starts never changes the geometry of the frame that either
-stream is in.
+source frame start. Each frame takes the values that the registers hold at
+the edge of its source frame start:
+
+* a write whose response arrives before the first beat of a frame is
+  offered applies to that frame,
+* a write whose address and data are both accepted after the last beat of
+  the frame's first block has been accepted does not apply to that frame.
+  It applies to the first frame whose first beat is offered after its
+  response,
+* between the two, either value can be taken.
 
 A control reset returns the registers to their reset values, like a write
 of those values, and changes neither the sampled geometry nor the
-hand-over flag.
+hand-over flag. One that acts (interface specification, Conventions)
+before the first beat of a frame is offered applies to that frame, and one
+that starts to act only after the last beat of the frame's first block has
+been accepted does not. A write or a control reset that falls between the
+two streams' frame starts therefore never changes the geometry of the
+frame that either stream is in. The testbench places its writes and resets
+outside the windows in which either value can be taken, and checks every
+result against the geometry that the rule gives.
+
+A frame that starts between a write to ``FRAME_SIZE`` and one to
+``FRAME_START`` takes the new value of the first and the old value of the
+second. The interface specification gives the order of the two writes
+that keeps such a frame inside the registers' ranges.
 
 A core reset clears both streams' positions and parities, the hand-over
 flag, a waiting row and the map, and leaves the registers. The first block
@@ -433,7 +453,8 @@ A block that waits at a frame start counts as idle for the memory test and
 for ``STATUS`` bit 0, because nothing of it has entered the engine. The
 test can therefore start while such a block waits, and the block moves on
 after the test, when the other stream reaches its frame start. Its port
-stays closed meanwhile.
+stays closed meanwhile. A reconstructed block counts from its last row, so
+one that waited through a test counts as reconstructed after it.
 
 No lock-up
 ~~~~~~~~~~
@@ -444,9 +465,12 @@ waiting source block needs the reconstructed blocks of the previous frame
 up to that frame's first block, and the results of blocks already in the
 engine. A waiting reconstructed block needs only the source stream's next
 frame start. An intra loop in which reconstructed block k follows result k
-can always supply them, and so can one that waits for the results of a
-whole coding unit, because a coding unit never crosses a frame. The memory
-test does not wait for a waiting block.
+can always supply them, and so can one that takes result k + 1 only after
+reconstructed block k, or one that waits for the results of a whole coding
+unit, because a coding unit never crosses a frame. The memory test does
+not wait for a waiting block. While a test is requested, the results must
+be taken without waiting for the reconstruction port, in both revisions
+(interface specification, Memory test).
 
 This holds while both streams carry the same blocks with the same
 flagged frame starts, as the interface specification requires, and while

@@ -29,20 +29,40 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
    localparam logic [31:0] FRAME_SIZE_RESET = 32'h010E_003C;
    localparam logic [31:0] FRAME_SIZE_MASK = 32'h01FF_007F;
    localparam logic [31:0] FRAME_START_MASK = 32'h0000_003F;
-@@ -143,6 +143,12 @@
+@@ -143,6 +143,15 @@
    int tag_x[2];
    int tag_y[2];
  
 +  // frame geometry sequences: blocks from these ids wait, and the last frame each stream entered
 +  int source_gate = -1;
 +  int recon_gates[$];
++  bit serial_loop = 0;
++  bit source_pause[int];
++  bit recon_pause[int];
 +  int src_frame_entered = 0;
 +  int rec_frame_entered = 0;
 +
    // traffic settings
    int traffic_total = 0;
    int traffic_kind = KIND_MIXED;
-@@ -391,6 +397,18 @@
+@@ -374,6 +383,16 @@
+       return;
+     end
+ 
++    // a block that waits at a frame start for the other stream keeps its port closed from the second edge after it
++    if (src_current != null && src_current.frame_first && src_beat > 0 && rec_frame_entered < src_current.pos.frame - 1
++        && e >= src_current.t_first + 2 && src_ready !== 1'b0)
++      error($sformatf("src_ready is 1 while source block %0d waits at the start of frame %0d", src_current.id,
++                      src_current.pos.frame));
++    if (rec_current != null && rec_current.frame_first && rec_row > 0 && src_frame_entered < rec_current.pos.frame
++        && e >= rec_current.t_first + 2 && rec_ready !== 1'b0)
++      error($sformatf("rec_ready is 1 while reconstructed block %0d waits at the start of frame %0d", rec_current.id,
++                      rec_current.pos.frame));
++
+     // memory test
+     if (mbist_done === 1'b0 && mbist_done_before) mbist_started(e);
+     if (mbist_done === 1'b1 && !mbist_done_before) mbist_ended(e);
+@@ -391,6 +410,18 @@
    function automatic void mbist_started(longint e);
      bit partial_source = src_beat > 0 && !(src_fire && src_beat == 15);
      bit partial_recon = rec_row > 0 && !(rec_fire && rec_row == 7);
@@ -61,7 +81,7 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
      $display("memory test started at edge %0d, %0d cycles after its request", e, e - mbist_request_edge);
      if (!mbist_request_open) error("a memory test started with no request");
      mbist_request_open = 0;
-@@ -489,8 +507,13 @@
+@@ -489,8 +520,13 @@
        scan_in = 16'(rng.next());
        if (edge_count > watchdog_limit)
          fatal($sformatf("watchdog: the run exceeded %0d cycles", watchdog_limit));
@@ -76,7 +96,20 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
      end
    end
  
-@@ -602,6 +625,7 @@
+@@ -508,6 +544,12 @@
+       vec_fire = 0;
+       take_result(vec_word, vec_seen_edge);
+     end
++
++    // an intra loop that takes result k + 1 only after reconstructed block k
++    if (serial_loop) begin
++      vec_ready = rec_blocks_done >= results_done;
++      return;
++    end
+     if (vec_mode == READY_STRETCHES) begin
+       if (edge_count >= vec_stretch_end) begin
+         int roll = rng.range(0, 99);
+@@ -602,6 +644,7 @@
    endfunction
  
    function automatic bit source_may_start(source_block block);
@@ -84,7 +117,7 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
      if (block.after_results >= 0 && results_done < block.after_results) return 0;
      if (block.after_recs >= 0) begin
        if (rec_blocks_done < block.after_recs) return 0;
-@@ -626,6 +650,7 @@
+@@ -626,6 +669,7 @@
        if (src_beat == 0) begin
          src_current.t_first = edge_count;
          src_current.idle_start = results_done == src_current.id;
@@ -92,7 +125,18 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
        end
        src_beat++;
        if (src_beat == 16) begin
-@@ -671,6 +696,7 @@
+@@ -659,6 +703,10 @@
+       idle_source();
+       return;
+     end
++    if (src_beat > 0 && source_pause.exists(src_current.id)) begin
++      idle_source();
++      return;
++    end
+     src_valid = 1;
+     src_data = src_current.beat(src_beat);
+     src_sof = src_beat == 0 ? src_current.sof : sideband_noise ? rng.next() & 1 : 0;
+@@ -671,6 +719,7 @@
    endfunction
  
    function automatic bit recon_may_start(recon_block block);
@@ -100,7 +144,16 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
      if (block.after_results >= 0 && results_done < block.after_results) return 0;
      if (block.after_sources >= 0 && src_blocks_done < block.after_sources) return 0;
      return 1;
-@@ -738,6 +764,7 @@
+@@ -722,7 +771,7 @@
+       if (block.pos.ctu_x < pending[0].pos.ctu_x && block.pos.frame == pending[0].pos.frame) late_left_blocks++;
+     end
+     // A retagging first row may wait in the skid buffer until the searches that use the old CTU end
+-    if (rec_wait_checks && block.t_last - block.t_first > (block.held ? 40 + RETAG_HOLD_LIMIT : 40))
++    if (rec_wait_checks && !block.frame_first && block.t_last - block.t_first > (block.held ? 40 + RETAG_HOLD_LIMIT : 40))
+       error($sformatf("reconstructed block %0d (%s, %s) took %0d cycles from its first row at edge %0d to its last",
+                       block.id, pos_text(block.pos), choose(block.retag, "new CTU in its slot", "CTU already held"),
+                       block.t_last - block.t_first, block.t_first));
+@@ -738,6 +787,7 @@
        if (rec_row == 0) begin
          rec_current.t_first = edge_count;
          rec_current.held = rec_current.retag && recon_deadline(rec_current) < 0;
@@ -108,18 +161,40 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
        end
        rec_row++;
        if (rec_row == 8) begin
-@@ -1076,6 +1103,10 @@
+@@ -753,7 +803,7 @@
+       rec_valid = 0;
+     end
+     if (rec_valid) begin
+-      if (rec_wait_checks && rec_row == 0 && rec_current.t_first < 0) begin
++      if (rec_wait_checks && !rec_current.frame_first && rec_row == 0 && rec_current.t_first < 0) begin
+         longint deadline = recon_deadline(rec_current);
+         if (deadline >= 0 && edge_count + 1 > deadline) begin
+           error($sformatf("reconstructed block %0d (%s, %s) offered at edge %0d is still waiting", rec_current.id,
+@@ -789,6 +839,10 @@
+       idle_recon();
+       return;
+     end
++    if (rec_row > 0 && recon_pause.exists(rec_current.id)) begin
++      idle_recon();
++      return;
++    end
+     rec_valid = 1;
+     rec_data = rec_current.row(rec_row);
+     rec_sof = rec_row == 0 ? rec_current.sof : sideband_noise ? rng.next() & 1 : 0;
+@@ -1076,6 +1130,12 @@
      result_edges.delete();
      tag_valid[0] = 0;
      tag_valid[1] = 0;
 +    source_gate = -1;
 +    recon_gates.delete();
++    source_pause.delete();
++    recon_pause.delete();
 +    src_frame_entered = 0;
 +    rec_frame_entered = 0;
      next_sof = 1;
      traffic_total = 0;
      model.clear();
-@@ -1386,8 +1417,284 @@
+@@ -1386,8 +1446,349 @@
      finish_traffic();
    endtask
  
@@ -146,11 +221,16 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
 +    int pacing;
 +    bit mbist;
 +    bit safe_write;
++    bit pause_first;
++    bit idle_start;
++    bit tail_sync;
++    bit reset_in_wait;
 +  } frame_plan_t;
 +
 +  function automatic frame_plan_t frame_plan(int width, int height, int start, int disturb = DISTURB_NONE,
 +                                             int delay = 0, int pacing = PACE_RESULT, bit sof = 1, int blocks = 0,
-+                                             bit mbist = 0, bit safe_write = 0);
++                                             bit mbist = 0, bit safe_write = 0, bit pause_first = 0,
++                                             bit idle_start = 0, bit tail_sync = 0, bit reset_in_wait = 0);
 +    frame_plan_t plan;
 +    plan.width = width;
 +    plan.height = height;
@@ -162,6 +242,13 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
 +    plan.pacing = pacing;
 +    plan.mbist = mbist;
 +    plan.safe_write = safe_write;
++    plan.pause_first = pause_first;
++    plan.idle_start = idle_start;
++    plan.tail_sync = tail_sync;
++    plan.reset_in_wait = reset_in_wait;
++    if (width < 1 || width > 64 || height < 1 || height > 511 || 8 * start >= height)
++      fatal($sformatf("frame of %0d CTUs, %0d block rows from CTU row %0d is outside the registers' ranges", width,
++                      height, start));
 +    return plan;
 +  endfunction
 +
@@ -194,11 +281,20 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
 +        source.sof = sof;
 +        source.frame_first = k == 0;
 +        source.id = src_generated++;
++
++        // the first block after an idle engine, and a last block that starts idle with the next frame right behind it
++        if (k == 0 && plan[f].idle_start) source.after_results = source.id;
++        if (k == count - 1 && plan[f].tail_sync) begin
++          source.after_recs = source.id;
++          source.settle = 20;
++        end
++        if (k == 0 && plan[f].pause_first && plan[f].pacing != PACE_AHEAD) source_pause[source.id] = 1;
 +        recon.pos = recon_walker.step(sof, plan[f].width, plan[f].height, plan[f].start);
 +        content.reconstruct(recon, 10);
 +        recon.sof = sof;
 +        recon.frame_first = k == 0;
 +        recon.id = rec_generated++;
++        if (k == 0 && plan[f].pause_first && plan[f].pacing == PACE_AHEAD) recon_pause[recon.id] = 1;
 +        if (plan[f].pacing == PACE_AHEAD) recon.after_sources = recon.id;
 +        else recon.after_results = recon.id + 1;
 +        recon.delay = k == 0 && plan[f].disturb == DISTURB_WRITE_BEFORE_REC ? 0 : rng.range(0, 24);
@@ -260,7 +356,7 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
 +  endtask
 +
 +  // the source block that starts the next frame must wait while the reconstruction stream is a frame behind
-+  task automatic check_source_waits(int id, int frame, bit with_test);
++  task automatic check_source_waits(int id, int frame, bit with_test, bit reset);
 +    longint start = edge_count;
 +    while (!(src_current != null && src_current.id == id && src_beat > 0)) begin
 +      next_cycle();
@@ -277,10 +373,16 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
 +      error($sformatf("source block %0d started frame %0d while the reconstruction stream had not started frame %0d",
 +                      id, frame, frame - 1));
 +    if (with_test) run_waiting_test();
++    source_pause.delete(id);
++    if (reset) begin
++      $display("geometry: core reset while source block %0d waits", id);
++      core_reset(6);
++      wait_cycles(4);
++    end
 +  endtask
 +
 +  // the first reconstructed row of a frame must wait while the source stream has not started that frame
-+  task automatic check_recon_waits(int id, int frame, bit with_test);
++  task automatic check_recon_waits(int id, int frame, bit with_test, bit reset);
 +    longint start = edge_count;
 +    while (!(rec_current != null && rec_current.id == id && rec_row > 0)) begin
 +      next_cycle();
@@ -295,6 +397,12 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
 +    if (rec_blocks_done > id || rec_row > 2 || rec_ready !== 1'b0)
 +      error($sformatf("reconstructed block %0d started frame %0d before the source stream did", id, frame));
 +    if (with_test) run_waiting_test();
++    recon_pause.delete(id);
++    if (reset) begin
++      $display("geometry: core reset while reconstructed block %0d waits", id);
++      core_reset(6);
++      wait_cycles(4);
++    end
 +  endtask
 +
 +  task automatic run_waiting_test();
@@ -331,7 +439,10 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
 +      end
 +
 +      // a reconstruction ahead of the source stream waits at the frame start
-+      if (plan[f].pacing == PACE_AHEAD) check_recon_waits(first_id[f], frame, plan[f].mbist);
++      if (plan[f].pacing == PACE_AHEAD) begin
++        check_recon_waits(first_id[f], frame, plan[f].mbist, plan[f].reset_in_wait);
++        if (plan[f].reset_in_wait) return;
++      end
 +
 +      // this frame's geometry, written while its first source block is held back
 +      write_register(ADDR_FRAME_SIZE, size_word(plan[f].width, plan[f].height));
@@ -341,7 +452,8 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
 +
 +      // the previous frame's reconstruction, held back until the source stream waits or the frame's results are out
 +      if (f > 0 && plan[f - 1].pacing == PACE_LATE) begin
-+        check_source_waits(first_id[f], frame, plan[f - 1].mbist);
++        check_source_waits(first_id[f], frame, plan[f - 1].mbist, plan[f].reset_in_wait);
++        if (plan[f].reset_in_wait) return;
 +        void'(recon_gates.pop_front());
 +      end
 +      if (f > 0 && plan[f - 1].pacing == PACE_AFTER_FRAME) begin
@@ -360,6 +472,7 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
 +
 +  task automatic test_geometry();
 +    frame_plan_t plan[$];
++    rec_wait_checks = 1;
 +
 +    // widths 2, 1, 2 from one CTU row: the third frame's search of CTU 1 runs before any of its reconstruction
 +    plan.push_back(frame_plan(2, 18, 2, .safe_write(1)));
@@ -370,8 +483,8 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
 +
 +    // register writes and a control reset between the two streams' frame starts
 +    plan.delete();
-+    plan.push_back(frame_plan(1, 1, 0, DISTURB_WRITE, 0));
-+    plan.push_back(frame_plan(2, 3, 0, DISTURB_WRITE, 9));
++    plan.push_back(frame_plan(1, 1, 0, DISTURB_WRITE, 0, .tail_sync(1)));
++    plan.push_back(frame_plan(2, 3, 0, DISTURB_WRITE, 9, .tail_sync(1)));
 +    plan.push_back(frame_plan(3, 9, 1, DISTURB_WRITE, 23, .sof(0)));
 +    plan.push_back(frame_plan(1, 12, 1, DISTURB_WRITE, 57));
 +    plan.push_back(frame_plan(2, 17, 2, DISTURB_WRITE, 121, .sof(0)));
@@ -387,15 +500,42 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
 +    // a stream that waits for the other, with a memory test meanwhile, and frames of a single block
 +    plan.delete();
 +    plan.push_back(frame_plan(1, 2, 0, .pacing(PACE_LATE)));
-+    plan.push_back(frame_plan(2, 1, 0));
-+    plan.push_back(frame_plan(3, 1, 0, .pacing(PACE_AHEAD), .mbist(1)));
-+    plan.push_back(frame_plan(2, 10, 1, .pacing(PACE_AHEAD)));
++    plan.push_back(frame_plan(2, 1, 0, .pause_first(1), .idle_start(1), .tail_sync(1)));
++    plan.push_back(frame_plan(3, 1, 0, .pacing(PACE_AHEAD), .mbist(1), .pause_first(1)));
++    plan.push_back(frame_plan(2, 10, 1, .pacing(PACE_AHEAD), .tail_sync(1)));
 +    plan.push_back(frame_plan(1, 1, 0, .blocks(1)));
 +    plan.push_back(frame_plan(2, 1, 0, .blocks(1), .pacing(PACE_AHEAD)));
 +    plan.push_back(frame_plan(1, 1, 0, .blocks(1)));
 +    plan.push_back(frame_plan(3, 2, 0, .pacing(PACE_LATE), .mbist(1)));
-+    plan.push_back(frame_plan(1, 1, 0));
++    plan.push_back(frame_plan(1, 1, 0, .pause_first(1)));
 +    run_frames("waiting streams", plan);
++
++    // a core reset while either stream waits, then another geometry
++    plan.delete();
++    plan.push_back(frame_plan(1, 1, 0, .pacing(PACE_LATE)));
++    plan.push_back(frame_plan(2, 1, 0, .reset_in_wait(1)));
++    run_frames("core reset while the source stream waits", plan);
++    plan.delete();
++    plan.push_back(frame_plan(1, 1, 0));
++    plan.push_back(frame_plan(3, 1, 0, .pacing(PACE_AHEAD), .reset_in_wait(1)));
++    run_frames("core reset while the reconstruction stream waits", plan);
++    plan.delete();
++    plan.push_back(frame_plan(2, 9, 1, .tail_sync(1)));
++    plan.push_back(frame_plan(1, 3, 0, .tail_sync(1)));
++    run_frames("after the core resets", plan);
++
++    // widths 2, 1, 2 and repeated width 1 under an intra loop that waits for each reconstructed block
++    plan.delete();
++    plan.push_back(frame_plan(2, 8, 0, .safe_write(1)));
++    plan.push_back(frame_plan(1, 1, 0, .safe_write(1)));
++    plan.push_back(frame_plan(2, 8, 0, .safe_write(1)));
++    plan.push_back(frame_plan(1, 1, 0));
++    plan.push_back(frame_plan(1, 1, 0, .sof(0)));
++    plan.push_back(frame_plan(1, 1, 0));
++    serial_loop = 1;
++    run_frames("serial loop", plan);
++    serial_loop = 0;
++    rec_wait_checks = 0;
 +  endtask
 +
    task automatic test_frame_edge();
