@@ -13,20 +13,23 @@ diff -ru a/rtl/axil_regs.sv b/rtl/axil_regs.sv
 diff -ru a/rtl/rec_ingress.sv b/rtl/rec_ingress.sv
 --- a/rtl/rec_ingress.sv
 +++ b/rtl/rec_ingress.sv
-@@ -11,8 +11,10 @@
+@@ -11,8 +11,14 @@
    input  logic [63:0]      rec_data,
    input  logic             rec_sof,
  
 -  // configuration, memory test and status
--  input  frame_cfg_t       cfg,
-+  // geometry from src_ingress, memory test and status
++  // configuration, geometry from src_ingress, memory test and status
++  // Only the start row of cfg is read, for the first row's compare with its slot
++  /* verilator lint_off UNUSEDSIGNAL */
+   input  frame_cfg_t       cfg,
++  /* verilator lint_on UNUSEDSIGNAL */
 +  input  frame_cfg_t       geometry,
 +  input  logic             frame_ahead,
 +  output logic             frame_taken,
    input  logic             mbist_hold,
    output logic             rec_idle,
    output logic [31:0]      rec_count,
-@@ -58,6 +60,8 @@
+@@ -58,6 +64,8 @@
    blk_pos_t    next_pos;
    logic        next_wrap;
    logic        frame_start;
@@ -35,7 +38,7 @@ diff -ru a/rtl/rec_ingress.sv b/rtl/rec_ingress.sv
    blk_pos_t    start_pos;
    blk_pos_t    new_pos;
    blk_pos_t    accept_pos;
-@@ -110,7 +114,7 @@
+@@ -110,7 +118,7 @@
        rec_count <= 32'd0;
      end else begin
        accept_row <= accept_row + 3'(accepted);
@@ -44,12 +47,8 @@ diff -ru a/rtl/rec_ingress.sv b/rtl/rec_ingress.sv
        rec_count <= rec_count + 32'(block_done);
      end
    end
-@@ -120,21 +124,38 @@
- 
-   // Place a new block, at the frame start when flagged or after the last block
-   assign frame_start = port_sof | next_wrap;
--  assign start_pos = {~accept_pos.parity, cfg.start_ctu_row, 12'd0};
-+  assign start_pos = {~accept_pos.parity, geometry.start_ctu_row, 12'd0};
+@@ -123,18 +131,41 @@
+   assign start_pos = {~accept_pos.parity, cfg.start_ctu_row, 12'd0};
    assign new_pos = frame_start ? start_pos : next_pos;
  
 +  // Take the source stream's geometry at a frame start. A first row that
@@ -57,23 +56,31 @@ diff -ru a/rtl/rec_ingress.sv b/rtl/rec_ingress.sv
 +  assign frame_taken = frame_ahead & ((first_in & frame_start) | start_wait);
 +  assign geometry_wait = start_wait | (first_in & frame_start & ~frame_ahead);
 +
-+  always_ff @(posedge clk) begin
-+    if (rst) begin
+   always_ff @(posedge clk) begin
+     if (rst) begin
+-      accept_pos <= '0;
 +      start_wait <= 1'b0;
-+    end else if (first_in) begin
+     end else if (first_in) begin
+-      accept_pos <= new_pos;
 +      start_wait <= frame_start & ~frame_ahead;
 +    end else if (frame_ahead) begin
 +      start_wait <= 1'b0;
 +    end
 +  end
 +
-   always_ff @(posedge clk) begin
-     if (rst) begin
-       accept_pos <= '0;
-     end else if (first_in) begin
-       accept_pos <= new_pos;
-+    end else if (frame_taken) begin
-+      accept_pos.ctu_y <= geometry.start_ctu_row;
++  // The first row's compare with its slot uses the live start row, which
++  // cannot match because a frame's first row always needs a retag. The row
++  // that the block keeps comes from the source stream's geometry.
++  always_ff @(posedge clk) begin
++    if (rst) begin
++      accept_pos <= '0;
++    end else begin
++      if (first_in) begin
++        accept_pos <= new_pos;
++      end
++      if (frame_taken) begin
++        accept_pos.ctu_y <= geometry.start_ctu_row;
++      end
      end
    end
  
@@ -87,42 +94,21 @@ diff -ru a/rtl/rec_ingress.sv b/rtl/rec_ingress.sv
      end
    end
  
-@@ -208,7 +229,7 @@
- 
-   // Write the oldest row. A first row goes from the skid buffer only, once
-   // its slot holds its CTU and the previous update has read its neighbours.
--  assign first_clear = ~retag_needed & ~upd_hold[0];
-+  assign first_clear = ~retag_needed & ~upd_hold[0] & ~start_wait;
-   assign wr_valid = (skid_count != 2'd0 || accepted)
-                  && (write_row != 3'd0 || (skid_count != 2'd0 && first_clear));
-   assign wr_first = write_row == 3'd0;
-@@ -219,7 +240,7 @@
+@@ -218,8 +249,11 @@
+   assign wr_row = {write_index[5:3], write_row};
  
    // Retag in a cycle of its own, when no search uses the old CTU and no
-   // update runs
+-  // update runs
 -  assign retag = skid_count != 2'd0 && write_row == 3'd0 && retag_needed
++  // update runs. A first row that waits for the geometry always needs a
++  // retag, because slot 0 holds the previous frame's parity or no tag, so
++  // the row is never written early. It must not retag either, because its
++  // row is not known yet and the source stream can still search the old CTU.
 +  assign retag = skid_count != 2'd0 && write_row == 3'd0 && retag_needed && !start_wait
                && !slot_busy[accept_pos.ctu_x[0]] && !upd_busy;
    assign retag_tag = pending_tag;
  
-@@ -266,14 +287,14 @@
-   // first row that waits for a retag counts as never written.
-   assign held = 2'(skid_count) + 2'(accepted) - 2'(wr_valid);
-   assign next_row = write_row + 3'(wr_valid);
--  assign second_sure = held >= 2'd2 && (next_row != 3'd7 || (~retag_needed & ~upd_hold[2]));
-+  assign second_sure = held >= 2'd2 && (next_row != 3'd7 || (~retag_needed & ~geometry_wait & ~upd_hold[2]));
- 
-   always_comb begin
-     if (held == 2'd0) begin
-       writes_ahead = 2'd0;
-     end else if (next_row != 3'd0) begin
-       writes_ahead = 2'd1 + 2'(second_sure);
--    end else if (retag_needed) begin
-+    end else if (retag_needed | geometry_wait) begin
-       writes_ahead = 2'd0;
-     end else if (!upd_hold[1]) begin
-       writes_ahead = 2'd1 + 2'(held >= 2'd2);
-@@ -287,7 +308,7 @@
+@@ -287,7 +321,7 @@
    assign boundary_next = accept_index == 3'd0 || (rec_ready && accept_index == 3'd7);
  
    assign ready_next = 3'(held) + 3'(rec_ready) <= 3'd1 + 3'(writes_ahead)
@@ -131,7 +117,7 @@ diff -ru a/rtl/rec_ingress.sv b/rtl/rec_ingress.sv
  
    always_ff @(posedge clk) begin
      if (rst) begin
-@@ -297,7 +318,8 @@
+@@ -297,7 +331,8 @@
      end
    end
  
@@ -288,18 +274,17 @@ diff -ru a/rtl/tonatiuh_ibc.sv b/rtl/tonatiuh_ibc.sv
      .ing_valid    (ing_valid),
      .ing_ready    (ing_ready),
      .ing_data     (ing_data),
-@@ -378,7 +386,9 @@
-     .rec_ready   (rec_ready),
+@@ -379,6 +387,9 @@
      .rec_data    (rec_data),
      .rec_sof     (rec_sof),
--    .cfg         (cfg),
+     .cfg         (cfg),
 +    .geometry    (geometry),
 +    .frame_ahead (frame_ahead),
 +    .frame_taken (frame_taken),
      .mbist_hold  (mbist_hold),
      .rec_idle    (rec_idle),
      .rec_count   (rec_count),
-@@ -455,6 +465,8 @@
+@@ -455,6 +466,8 @@
      .rst           (rst),
      .retag         (retag),
      .retag_tag     (retag_tag),

@@ -194,7 +194,7 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
      next_sof = 1;
      traffic_total = 0;
      model.clear();
-@@ -1386,8 +1446,349 @@
+@@ -1386,8 +1446,363 @@
      finish_traffic();
    endtask
  
@@ -225,12 +225,14 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
 +    bit idle_start;
 +    bit tail_sync;
 +    bit reset_in_wait;
++    bit early_rec;
 +  } frame_plan_t;
 +
 +  function automatic frame_plan_t frame_plan(int width, int height, int start, int disturb = DISTURB_NONE,
 +                                             int delay = 0, int pacing = PACE_RESULT, bit sof = 1, int blocks = 0,
 +                                             bit mbist = 0, bit safe_write = 0, bit pause_first = 0,
-+                                             bit idle_start = 0, bit tail_sync = 0, bit reset_in_wait = 0);
++                                             bit idle_start = 0, bit tail_sync = 0, bit reset_in_wait = 0,
++                                             bit early_rec = 0);
 +    frame_plan_t plan;
 +    plan.width = width;
 +    plan.height = height;
@@ -246,6 +248,7 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
 +    plan.idle_start = idle_start;
 +    plan.tail_sync = tail_sync;
 +    plan.reset_in_wait = reset_in_wait;
++    plan.early_rec = early_rec;
 +    if (width < 1 || width > 64 || height < 1 || height > 511 || 8 * start >= height)
 +      fatal($sformatf("frame of %0d CTUs, %0d block rows from CTU row %0d is outside the registers' ranges", width,
 +                      height, start));
@@ -297,6 +300,7 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
 +        if (k == 0 && plan[f].pause_first && plan[f].pacing == PACE_AHEAD) recon_pause[recon.id] = 1;
 +        if (plan[f].pacing == PACE_AHEAD) recon.after_sources = recon.id;
 +        else recon.after_results = recon.id + 1;
++        if (k == 0 && plan[f].early_rec) recon.after_sources = recon.id - 1;
 +        recon.delay = k == 0 && plan[f].disturb == DISTURB_WRITE_BEFORE_REC ? 0 : rng.range(0, 24);
 +        src_queue.push_back(source);
 +        rec_queue.push_back(recon);
@@ -444,10 +448,18 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
 +        if (plan[f].reset_in_wait) return;
 +      end
 +
++      // the previous frame's last source block, searched while the next frame's first row waits
++      if (plan[f].early_rec) begin
++        source_gate = first_id[f];
++        wait_results(first_id[f]);
++        $display("geometry: source block %0d searched while reconstructed block %0d waits", first_id[f] - 1, first_id[f]);
++      end
++
 +      // this frame's geometry, written while its first source block is held back
 +      write_register(ADDR_FRAME_SIZE, size_word(plan[f].width, plan[f].height));
 +      write_register(ADDR_FRAME_START, plan[f].start);
 +      source_gate = first_id[f + 1];
++      if (f < plan.size() - 1 && plan[f + 1].early_rec) source_gate = first_id[f + 1] - 1;
 +      if (f == plan.size() - 1) source_gate = -1;
 +
 +      // the previous frame's reconstruction, held back until the source stream waits or the frame's results are out
@@ -503,6 +515,8 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
 +    plan.push_back(frame_plan(2, 1, 0, .pause_first(1), .idle_start(1), .tail_sync(1)));
 +    plan.push_back(frame_plan(3, 1, 0, .pacing(PACE_AHEAD), .mbist(1), .pause_first(1)));
 +    plan.push_back(frame_plan(2, 10, 1, .pacing(PACE_AHEAD), .tail_sync(1)));
++    plan.push_back(frame_plan(1, 2, 0, .pacing(PACE_AHEAD)));
++    plan.push_back(frame_plan(2, 1, 0, .pacing(PACE_AHEAD), .early_rec(1)));
 +    plan.push_back(frame_plan(1, 1, 0, .blocks(1)));
 +    plan.push_back(frame_plan(2, 1, 0, .blocks(1), .pacing(PACE_AHEAD)));
 +    plan.push_back(frame_plan(1, 1, 0, .blocks(1)));
