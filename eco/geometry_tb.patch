@@ -194,7 +194,7 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
      next_sof = 1;
      traffic_total = 0;
      model.clear();
-@@ -1386,8 +1446,363 @@
+@@ -1386,8 +1446,373 @@
      finish_traffic();
    endtask
  
@@ -226,13 +226,14 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
 +    bit tail_sync;
 +    bit reset_in_wait;
 +    bit early_rec;
++    bit burst_start;
 +  } frame_plan_t;
 +
 +  function automatic frame_plan_t frame_plan(int width, int height, int start, int disturb = DISTURB_NONE,
 +                                             int delay = 0, int pacing = PACE_RESULT, bit sof = 1, int blocks = 0,
 +                                             bit mbist = 0, bit safe_write = 0, bit pause_first = 0,
 +                                             bit idle_start = 0, bit tail_sync = 0, bit reset_in_wait = 0,
-+                                             bit early_rec = 0);
++                                             bit early_rec = 0, bit burst_start = 0);
 +    frame_plan_t plan;
 +    plan.width = width;
 +    plan.height = height;
@@ -249,6 +250,7 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
 +    plan.tail_sync = tail_sync;
 +    plan.reset_in_wait = reset_in_wait;
 +    plan.early_rec = early_rec;
++    plan.burst_start = burst_start;
 +    if (width < 1 || width > 64 || height < 1 || height > 511 || 8 * start >= height)
 +      fatal($sformatf("frame of %0d CTUs, %0d block rows from CTU row %0d is outside the registers' ranges", width,
 +                      height, start));
@@ -302,6 +304,14 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
 +        else recon.after_results = recon.id + 1;
 +        if (k == 0 && plan[f].early_rec) recon.after_sources = recon.id - 1;
 +        recon.delay = k == 0 && plan[f].disturb == DISTURB_WRITE_BEFORE_REC ? 0 : rng.range(0, 24);
++
++        // the previous frame's last rows and this frame's first row in one burst
++        if (k == 0 && plan[f].burst_start && rec_queue.size() > 0) begin
++          rec_queue[rec_queue.size() - 1].burst = 1;
++          rec_queue[rec_queue.size() - 1].delay = 0;
++          recon.burst = 1;
++          recon.delay = 0;
++        end
 +        src_queue.push_back(source);
 +        rec_queue.push_back(recon);
 +      end
@@ -514,7 +524,7 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
 +    plan.push_back(frame_plan(1, 2, 0, .pacing(PACE_LATE)));
 +    plan.push_back(frame_plan(2, 1, 0, .pause_first(1), .idle_start(1), .tail_sync(1)));
 +    plan.push_back(frame_plan(3, 1, 0, .pacing(PACE_AHEAD), .mbist(1), .pause_first(1)));
-+    plan.push_back(frame_plan(2, 10, 1, .pacing(PACE_AHEAD), .tail_sync(1)));
++    plan.push_back(frame_plan(2, 10, 1, .pacing(PACE_AHEAD), .tail_sync(1), .burst_start(1)));
 +    plan.push_back(frame_plan(1, 2, 0, .pacing(PACE_AHEAD)));
 +    plan.push_back(frame_plan(2, 1, 0, .pacing(PACE_AHEAD), .early_rec(1)));
 +    plan.push_back(frame_plan(1, 1, 0, .blocks(1)));
