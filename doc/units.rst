@@ -197,6 +197,29 @@ when a row must wait on ``upd_busy`` and ``upd_hold``, and sets map bits on
 ``map_set``. ``rec_ingress`` counts accepted blocks
 (``rec_count[31:0]``).
 
+Geometry hand-over (revision 1.2)
+---------------------------------
+
+In revision 1.2 ``src_ingress`` samples ``cfg`` at its frame start and
+hands the sampled geometry to ``rec_ingress``, which no longer samples the
+width and height (specification, Frame geometry).
+
+==================  ===============  =============================================================================
+Signal              Width            Meaning
+==================  ===============  =============================================================================
+``geometry``        ``frame_cfg_t``  the source stream's sampled width, height and start row (from ``src_ingress``)
+``frame_ahead``     1                the hand-over flag, a register in ``src_ingress``
+``frame_taken``     1                ``rec_ingress`` takes the geometry in this cycle, which clears the flag
+``frame_parity``    1                the source stream's frame parity, to ``recon_map``
+==================  ===============  =============================================================================
+
+``src_ingress`` holds a head beat that starts a frame, with ``ing_valid``
+at 0, while ``frame_ahead`` is 1. ``recon_map`` clears the valid bit of a
+slot whose tag parity equals ``frame_parity`` while ``frame_ahead`` is 1,
+unless the slot is retagged in that cycle. ``rec_ingress`` still compares
+a frame's first row with its slot using ``cfg``'s start row, a compare
+that never matches, and keeps the row from ``geometry``.
+
 Memory test and idle
 --------------------
 

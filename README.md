@@ -107,7 +107,11 @@ fault case, a key bit inverted on a slot that is used, failed in one step.
   bound of one hour.
 - The frame-geometry rule: the map's slot tags carry one parity bit, so a
   core reset is needed between frames of different `FRAME_SIZE` or
-  `FRAME_START` (interface specification, Registers).
+  `FRAME_START` (interface specification, Registers). Revision 1.2 removes
+  the rule in hardware as an ECO on the released database: its RTL and
+  bench are patches in `eco/` that `make eco-source` applies to a copy in
+  `build/eco_geometry/`, checked by `signoff/tonatiuh_ibc_geometry.toml`
+  (`runs/018-geometry-function.rst`).
 - The ECO stage's detailed route stops on `[ERROR DRT-1231]` in some runs
   (`runs/011-release-rebuild.rst`). Since commit 5c69e7a it drops the
   wires of the named cell's nets and routes again, which got past the stop
