@@ -1,0 +1,177 @@
+Revision 1.2 function: frame geometry in hardware
+=================================================
+
+Revision 1.2 removes the core reset that release 1.1 asks for between
+frames of different geometry (specification, Frame geometry). Its RTL and
+bench changes are the patches ``eco/geometry_rtl.patch`` and
+``eco/geometry_tb.patch``, which ``make eco-source`` applies with no fuzz
+to a copy of the released sources in ``build/eco_geometry/src``. The
+geometry sequences are in the ``frame_edge`` run, after its 4K case, so
+the bench keeps its twelve runs. The released ``rtl/`` is unchanged: a
+``diff -r`` against the locked copy finds no difference.
+
+Release 1.1 with the patched bench
+----------------------------------
+
+The patched bench was built on the released RTL (Verilator, the same
+options as the sign-off's bench) and run once for each of the twelve
+plusargs. ``frame_edge`` fails in its first geometry sequence, widths 2,
+1 and 2 at CTU row 2 with two block rows, where the third frame's
+reconstruction is held back until its source blocks have their results.
+Slot 1 still carries the first frame's tag, so every block of CTU (1, 2)
+finds candidates in pixels that the third frame never reconstructed:
+
+.. code-block:: text
+
+   geometry: sequence stale slot tag, 4 frames
+   ERROR at edge 22053: block 161, frame 4 CTU (1,2) block 1 at (72,128): result cc9602fd (dx -3, dy 2, SAD 3222, text); the model allows 40000000 (not found, text) (last beat at edge 21799, result presented at 22053, search sees the first 144 to 144 reconstructed blocks, none before block 0; previous result 40000000 (not found, text))
+   ERROR at edge 22225: block 163, frame 4 CTU (1,2) block 3 at (72,136): result 8f2a00f8 (dx -8, dy 0, SAD 3882, graphics); the model allows 00000000 (not found, graphics) (...)
+   ...
+   BENCH FAIL: 12 errors
+
+``random`` with seed 1, ``reset_ctl``, ``regs`` and ``workload`` fail on
+the ``ID`` value alone (``register 000 reads 1bc00100 (00), expected
+1bc00102``). The other seven runs pass.
+
+Two scratch runs on the released RTL, with an earlier state of the bench
+(between commits 58bac5d and 035e339) and its earlier sequences skipped,
+showed the other cases. With register
+writes between the two streams' frame starts, the reconstruction stream
+took the written geometry and the results went wrong from the first frame
+that followed (``block 107, frame 3 CTU (0,0) block 3 at (8,8): result
+40000000 (not found, text); the model allows c8f0f8f8``). With the streams
+a frame apart, the source block that starts the next frame was taken
+(``source block 112 started frame 3 while the reconstruction stream had not
+started frame 2``), and so was a first reconstructed row ahead of the
+source stream.
+
+Revision 1.2
+------------
+
+``signoff run signoff/tonatiuh_ibc_geometry.toml --only
+design,bench,coverage,mutants --out build/signoff/geometry-function -j 3``
+at commit 5d5cd6b, after ``make eco-source``, took 6 min 11 s:
+
+.. code-block:: text
+
+   PASS  design       14 of 14 items passed, 5 s
+   PASS  bench        16 of 16 items passed, 108 s
+   PASS  coverage     3 of 3 items passed, 108 s
+   PASS  mutants      2 of 2 items passed, 369 s
+   figures: bench_update_visible_cycles=14 bench_cycles_per_block=116
+
+======================  =============================  ============================
+Figure                  Release 1.1 (released bench)   Revision 1.2 (patched bench)
+======================  =============================  ============================
+bench runs              12 of 12 pass                  12 of 12 pass
+simulation, all runs    2.94 s                         4.55 s
+``frame_edge``          96 results, 16,217 edges       1,019 results, 109,163 edges
+lines                   99.8%                          100% (1,076 of 1,076)
+branches                99.1%                          99.32% (439 of 442)
+sign-off mutants        29 of 30, 17 of 20             29 of 30, 17 of 20
+block period            116 cycles                     116 cycles
+visibility              14 cycles                      14 cycles
+======================  =============================  ============================
+
+The simulation time is the sum of the runs' own times (``rtl_simulation_s``),
+of which ``directed`` takes 1.26 s and ``frame_edge`` 1.13 s. The three
+branches still missed are those of release 1.1 (``mbist.sv:98``,
+``ram_256x32.sv:48``, ``sig_gen.sv:177``). The sign-off's draw of 50
+mutants falls on no changed line, and its four survivors (7, 96, 97, 102)
+are release 1.1's, proved equivalent in ``make mutant-equiv``.
+
+The ``frame_edge`` run adds these sequences, every result checked against
+the bench's model with each frame's own geometry:
+
+* widths 2, 1, 2 at CTU row 2 (the stale slot tag),
+* twelve frames of widths 1 to 3, heights of 1 to 25 block rows and start
+  rows 0 to 3, with decoy register writes 0, 9, 23, 57 and 121 cycles
+  after a frame's first source block, writes landing 0 to 3 cycles before
+  its first reconstructed row is offered, and control resets 5 and 70
+  cycles after its first source block,
+* reconstruction a frame late (the source block waits), reconstruction
+  ahead of the source stream (the first row waits, once in a burst after
+  the previous frame's last rows, once while the previous frame's last
+  source block is searched), a memory test while each stream waits, with
+  one beat or row taken, and frames of a single block,
+* a core reset while each stream waits, then another geometry,
+* widths 2, 1, 2 from row 0 at full CTU height and repeated width 1 under
+  an intra loop that takes result k + 1 only after reconstructed block k.
+
+Mutants of the changed lines
+----------------------------
+
+Each changed line got hand-made mutants in a scratch copy of the patched
+RTL, selected at run time from one build, and every mutant ran all twelve
+runs. With no mutant, all twelve pass. 31 of 33 are caught (the first
+failing run is named):
+
+===  ===============  ======================================================  ============
+#    File             Change                                                  Verdict
+===  ===============  ======================================================  ============
+1    src_ingress.sv   ``ing_valid`` ignores the frame-start hold              frame_edge
+2    src_ingress.sv   ``src_ready`` ignores the hold                          frame_edge
+3    src_ingress.sv   ``ingress_idle`` ignores the hold                       frame_edge
+4    src_ingress.sv   hold without a head beat                                frame_edge
+5    src_ingress.sv   hold on every beat, not only beat 0                     directed
+6    src_ingress.sv   hold without a frame start                              directed
+7    src_ingress.sv   hold stuck at 0                                         frame_edge
+8    src_ingress.sv   ``start_row`` bit 0 inverted                            directed
+9    src_ingress.sv   ``frame_ahead`` loses its reset                         frame_edge
+10   src_ingress.sv   ``frame_ahead`` set at every block                      directed
+11   src_ingress.sv   ``frame_ahead`` never cleared                           directed
+12   src_ingress.sv   handed-over width bit 0 inverted                        directed
+13   src_ingress.sv   handed-over height bit 0 inverted                       directed
+14   src_ingress.sv   ``frame_parity`` inverted                               frame_edge
+15   rec_ingress.sv   geometry taken only after a wait                        directed
+16   rec_ingress.sv   geometry taken only at the first row                    frame_edge
+17   rec_ingress.sv   take without the hand-over flag                         survived
+18   rec_ingress.sv   wait without its first-row term                         survived
+19   rec_ingress.sv   wait without ``start_wait``                             frame_edge
+20   rec_ingress.sv   ``start_wait`` loses its reset                          frame_edge
+21   rec_ingress.sv   ``start_wait`` set at every frame start                 directed
+22   rec_ingress.sv   ``start_wait`` never cleared                            frame_edge
+23   rec_ingress.sv   block keeps the live start row                          frame_edge
+24   rec_ingress.sv   start row bit 0 inverted at the take                    directed
+25   rec_ingress.sv   width and height loaded at the row, not at the take     frame_edge
+26   rec_ingress.sv   next position not stepped after a late take             frame_edge
+27   rec_ingress.sv   retag while the first row waits                         frame_edge
+28   rec_ingress.sv   ``rec_ready`` ignores the wait                          frame_edge
+29   rec_ingress.sv   ``rec_idle`` ignores the wait                           frame_edge
+30   recon_map.sv     no tag dropped                                          frame_edge
+31   recon_map.sv     tags of the other parity dropped                        frame_edge
+32   recon_map.sv     tags dropped without the hand-over flag                 directed
+33   axil_regs.sv     ``ID`` bit 1 inverted                                   random
+===  ===============  ======================================================  ============
+
+The two survivors are redundant by argument, not by a proof. Without the
+flag (17), the take also fires while ``frame_ahead`` is 0, with the
+previous frame's geometry, but the take that follows the source stream's
+frame start writes the same registers again, and clearing a flag that is
+already 0 changes nothing. Without the first-row term (18), ``rec_ready``
+is not forced to 0 in the cycle of a waiting first row, but a frame's first
+row always needs a retag, so no write is counted ahead and the ready rule
+already gives 0 there unless the skid buffer held an unwritable row, which
+only a first row can be. Neither was put to a formal check.
+
+An earlier state of the patch also gated the first-row write and the
+ready count on the wait. Those four terms only repeated the retag rule and
+were taken out before this run, and the first row's compare with its slot
+keeps the live start row, so the bank-write logic stays the released one
+and the ECO touches fewer registers (``eco/geometry_registers.txt``).
+
+Not run
+-------
+
+* gate-level simulation, synthesis of the patched RTL, equivalence,
+  timing and every physical check: the ECO script and its sign-off come
+  next, and ``eco/geometry_registers.txt`` is drawn up from the RTL and
+  the released netlist's names, not from a synthesis of the patched RTL,
+* a formal check of mutants 17 and 18,
+* ``signoff run --only lock`` from this worktree, which has no
+  ``../shared/lock`` (the check reported N/A), so ``rtl/`` was compared
+  with the locked copy by ``diff -r`` instead,
+* the project's CI script, reset, scan and model checks other than
+  ``python3 -m pytest model`` (11 passed) and ``model/gen_cases.py
+  --check`` (all files match), since the model and the case files are
+  unchanged.
