@@ -148,7 +148,7 @@ interface specification and the testbench.
      - A reconstructed block that waits at a frame start through a memory test: the interface did not say whether it counts as reconstructed before the test
      - minor
      - a block counts as reconstructed at its last row, so it counts after the test
-     - ``frame_edge``, memory test while reconstructed block 528 waits, results after it checked against the model
+     - ``frame_edge``, sequence ``waiting streams``: a memory test runs while a frame's first reconstructed row waits, and the results after it are checked against the model
    * - G6
      - The plan's test list drew start rows 0 to 3 with heights 1 to 24, which includes start rows outside the frame
      - minor
