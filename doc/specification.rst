@@ -366,18 +366,20 @@ reconstruction stream has therefore started frame n - 1 and no later one.
 The source stream leads by at most one frame, however small the frames
 and however late the reconstruction.
 
-======================================  ============================  ==================================
+======================================  ============================  ==============================================
 Event                                   Hand-over flag                Port
-======================================  ============================  ==================================
+======================================  ============================  ==============================================
 source frame start, flag clear          set                           --
-source frame start, flag set            unchanged, the block waits    ``src_ready`` 0 from the next edge
+source frame start, flag set            unchanged, the block waits    ``src_ready`` 0 from the second edge after its
+                                                                      first beat is taken
 reconstruction frame start, flag set    cleared                       --
-reconstruction frame start, flag clear  unchanged, the row waits      ``rec_ready`` 0 from the next edge
-======================================  ============================  ==================================
+reconstruction frame start, flag clear  unchanged, the row waits      ``rec_ready`` 0 from the second edge after its
+                                                                      first row is taken
+======================================  ============================  ==============================================
 
-A waiting source block has one or two beats in the skid buffer, and a
-waiting reconstructed block one or two rows. Both ports stay closed until
-the block moves on.
+A waiting source block therefore has one or two beats in the skid buffer,
+and a waiting reconstructed block one or two rows. Both ports stay closed
+until the block moves on.
 
 Slot tags
 ~~~~~~~~~
