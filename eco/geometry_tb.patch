@@ -257,7 +257,7 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
 +    return plan;
 +  endfunction
 +
-+  function automatic int frame_blocks(frame_plan_t plan);
++  function automatic int plan_length(frame_plan_t plan);
 +    int total = 0;
 +    if (plan.blocks > 0) return plan.blocks;
 +    for (int row = plan.start; 8 * row < plan.height; row++)
@@ -273,7 +273,7 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
 +  function automatic void queue_frames(frame_plan_t plan[$], ref int first_id[$]);
 +    first_id.delete();
 +    foreach (plan[f]) begin
-+      int count = frame_blocks(plan[f]);
++      int count = plan_length(plan[f]);
 +      first_id.push_back(src_generated);
 +      for (int k = 0; k < count; k++) begin
 +        source_block source = new;
