@@ -50,21 +50,21 @@ Revision 1.2
 
 ``signoff run signoff/tonatiuh_ibc_geometry.toml --only
 design,bench,coverage,mutants --out build/signoff/geometry-function -j 3``
-at commit 5d5cd6b, after ``make eco-source``, took 6 min 11 s:
+at commit aeca813, after ``make eco-source``, took 6 min 9 s:
 
 .. code-block:: text
 
-   PASS  design       14 of 14 items passed, 5 s
-   PASS  bench        16 of 16 items passed, 108 s
-   PASS  coverage     3 of 3 items passed, 108 s
-   PASS  mutants      2 of 2 items passed, 369 s
+   PASS  design       14 of 14 items passed, 6 s
+   PASS  bench        16 of 16 items passed, 99 s
+   PASS  coverage     3 of 3 items passed, 146 s
+   PASS  mutants      2 of 2 items passed, 367 s
    figures: bench_update_visible_cycles=14 bench_cycles_per_block=116
 
 ======================  =============================  ============================
 Figure                  Release 1.1 (released bench)   Revision 1.2 (patched bench)
 ======================  =============================  ============================
 bench runs              12 of 12 pass                  12 of 12 pass
-simulation, all runs    2.94 s                         4.55 s
+simulation, all runs    2.94 s                         3.92 s
 ``frame_edge``          96 results, 16,217 edges       1,019 results, 109,163 edges
 lines                   99.8%                          100% (1,076 of 1,076)
 branches                99.1%                          99.32% (439 of 442)
@@ -74,7 +74,9 @@ visibility              14 cycles                      14 cycles
 ======================  =============================  ============================
 
 The simulation time is the sum of the runs' own times (``rtl_simulation_s``),
-of which ``directed`` takes 1.26 s and ``frame_edge`` 1.13 s. The three
+of which ``frame_edge`` takes 1.15 s and ``directed`` 0.87 s. The same
+check at commit 5d5cd6b, with the same bench under another name for one
+function, gave 4.55 s on a busier machine and the same verdicts. The three
 branches still missed are those of release 1.1 (``mbist.sv:98``,
 ``ram_256x32.sv:48``, ``sig_gen.sv:177``). The sign-off's draw of 50
 mutants falls on no changed line, and its four survivors (7, 96, 97, 102)
@@ -102,8 +104,8 @@ Mutants of the changed lines
 ----------------------------
 
 Each changed line got hand-made mutants in a scratch copy of the patched
-RTL, selected at run time from one build, and every mutant ran all twelve
-runs. With no mutant, all twelve pass. 31 of 33 are caught (the first
+RTL and bench of commit 5d5cd6b, selected at run time from one build, and
+every mutant ran all twelve runs. With no mutant, all twelve pass. 31 of 33 are caught (the first
 failing run is named):
 
 ===  ===============  ======================================================  ============

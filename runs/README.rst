@@ -35,7 +35,7 @@ Date        Commit   Stage reached        WNS       TNS       Hold            Ov
 2026-12-22  3dec400  global route         -4.1 ps   -41.1 ps  +10.0 ps at FF  0         --   --      18,836 um2          015-rebuild-3dec400.rst
 2026-12-22  3dec400  detailed route       -12.0 ps  -14.8 ps  -0.6 ps at FF   0         0    76,204  --                  015-rebuild-3dec400.rst
 2026-12-22  3dec400  sign-off, fresh      +5.9 ps   0         +3.7 ps at FF   0         0    76,259  10,186 um2 cells    015-rebuild-3dec400.rst
-2026-12-23  5d5cd6b  function, rev. 1.2   --        --        --              --        --   --      --                  018-geometry-function.rst
+2026-12-23  aeca813  function, rev. 1.2   --        --        --              --        --   --      --                  018-geometry-function.rst
 ==========  =======  ===================  ========  ========  ==============  ========  ===  ======  ==================  =======================
 
 The bench and mutation runs that decided RTL changes are in
