@@ -84,8 +84,11 @@ other beat is ignored.
 
 ``src_ready`` is 0 during a core reset, while both source buffers are in
 use, and, from a memory-test request until the test ends, at every block
-boundary (a block already started is taken whole). The port has a skid
-buffer of two beats.
+boundary (a block already started is taken whole). In revision 1.2 it is
+also 0 while a block that starts a frame waits for the reconstruction
+stream to take the previous frame's geometry (specification, Frame
+geometry). One or two beats of that block are taken before it falls. The
+port has a skid buffer of two beats.
 
 Vector port
 -----------
@@ -129,14 +132,22 @@ stream.
   its current or left CTU. The block's CTU is known only from its first
   row, so up to two rows are accepted before ``rec_ready`` falls,
 * from a memory-test request until the test ends, at every block
-  boundary.
+  boundary,
+* in revision 1.2, while the first row of a block that starts a frame
+  waits for the source stream to start that frame (specification, Frame
+  geometry). One or two rows are taken before it falls.
 
 A block of the CTU that a slot already holds never waits for a search, so
 late blocks of the left CTU are accepted while the next CTU is searched.
-Only a block of CTU ``n + 2``, which would overwrite CTU ``n``, can wait,
-and only while a block whose left CTU is ``n`` has not finished its SAD
-check. That never depends on ``vec_ready`` for a later block, so the
-intra loop cannot lock up through this rule.
+Only a block whose slot holds a valid tag of another CTU can wait, and
+only while a block between the signature step and the end of its SAD check
+has that old CTU, with the same frame parity, row and column, as its
+current or left CTU. Within a frame that is a block of CTU ``n + 2``,
+which would overwrite CTU ``n``, waiting for a block whose left CTU is
+``n``. A slot with no valid tag, after a reset, a memory test or a drop at
+a frame start (specification, Frame geometry), never makes a block wait.
+The wait never depends on ``vec_ready`` for a later block, so the intra
+loop cannot lock up through this rule.
 
 Ordering and shared resources
 -----------------------------
@@ -151,13 +162,16 @@ reconstructed block B and a running search of S    S sees B by the visibility ru
 new CTU in a slot and a search that uses it        the block waits, with ``rec_ready`` at 0, as above
 memory-test request and traffic                    the test waits for the engine to be idle, then runs, then the map is cleared
 ``mbist_start`` and ``MBIST_CTRL.START`` together  one test runs
+write to a frame register and a frame start        the source stream's frame start takes the registers' values at its edge
+source and reconstruction frame starts             the n-th reconstruction frame takes the n-th source frame's geometry (revision 1.2)
 a start while a test runs or waits                 ignored
 AXI4-Lite write and read at the same time          the write is performed first, so the read returns the new value
 two AXI4-Lite writes                               performed in the order of their write addresses
 =================================================  ============================================================================
 
 After a memory test, no search sees a block that was reconstructed before
-the test.
+the test. A block counts as reconstructed at the edge at which its last
+row is accepted.
 
 Registers
 ---------
@@ -172,7 +186,7 @@ read-only register return ``OKAY`` and change nothing. Reserved bits read
 =======  ================  ======  ==========  ===========================================================================================================
 Address  Register          Access  Reset       Fields
 =======  ================  ======  ==========  ===========================================================================================================
-0x000    ``ID``            RO      0x1BC00100  block identifier and version
+0x000    ``ID``            RO      0x1BC00102  ``[31:16]`` block identifier ``0x1BC0``, ``[15:8]`` and ``[7:0]`` major and minor RTL revision
 0x004    ``FRAME_SIZE``    RW      0x010E003C  ``[6:0]`` ``WIDTH_CTUS``, 1 to 64; ``[24:16]`` ``HEIGHT_BLOCKS``, block rows, 1 to 511
 0x008    ``FRAME_START``   RW      0x00000000  ``[5:0]`` ``START_CTU_ROW``
 0x00C    ``MBIST_CTRL``    WO      0x00000000  ``[0]`` ``START``: writing 1 requests a memory test; reads 0
@@ -183,15 +197,38 @@ Address  Register          Access  Reset       Fields
 0x020    ``CONFIG``        RO      LANES       ``[3:0]`` number of lanes
 =======  ================  ======  ==========  ===========================================================================================================
 
+``ID`` reads ``0x1BC00100`` in revision 1.1, whose RTL is that of release
+1.0 (RTL revision 1.0), and ``0x1BC00102`` in revision 1.2. Firmware that
+reads ``ID[15:0]`` at ``0x0102`` or above can change the frame geometry
+without a reset. Below that it must follow the revision 1.1 rule.
+
 The reset value of ``FRAME_SIZE`` is a 3840 x 2160 frame: 60 CTUs and 270
-block rows. Each stream samples ``FRAME_SIZE`` and ``FRAME_START`` at its
-own frame start, so a change takes effect at the next frame. Values
-outside the stated ranges give undefined block positions. The map's slot
-tags carry only the frame parity, so a tag that no block replaces for two
-frame starts can match again. That cannot happen while every frame is at
-least two CTUs wide and both streams carry every frame. Reset the core
-domain between the last block of one geometry and the first block of the
-next when you change ``FRAME_SIZE`` or ``FRAME_START``.
+block rows. ``START_CTU_ROW`` must lie inside the frame, below
+``HEIGHT_BLOCKS / 8`` rounded up. Values outside the stated ranges give
+undefined block positions.
+
+In revision 1.2 you can change ``FRAME_SIZE`` and ``FRAME_START`` at any
+time, with no reset. The source stream samples them at its frame start,
+and the reconstruction stream takes the same values from the source
+stream (specification, Frame geometry). A change takes effect at the next
+source frame start. A write whose response arrives before the first beat
+of a frame is offered applies to that frame. One whose address and data
+are accepted after the last beat of the frame's first block does not, and
+applies to the first frame whose first beat is offered after its response.
+When you change both registers, write ``FRAME_START`` first if
+``START_CTU_ROW`` falls and ``FRAME_SIZE`` first if it rises, so that a
+frame that starts between the two writes still lies inside the ranges.
+
+In revision 1.1 each stream samples ``FRAME_SIZE`` and ``FRAME_START`` at
+its own frame start, so a change takes effect at the next frame of each
+stream. The map's slot tags carry only the frame parity, so a tag that no
+block replaces for two frame starts can match again. That cannot happen
+while every frame is at least two CTUs wide and both streams carry every
+frame. In revision 1.1 only, reset the core domain between the last block
+of one geometry and the first block of the next when you change
+``FRAME_SIZE`` or ``FRAME_START``, and write them only while no frame
+start of either stream can fall between the write and the other stream's
+frame start.
 
 The read-only registers show the core domain's state and read their reset
 value during a core reset.
@@ -213,7 +250,17 @@ Memory test
 ``mbist_start`` at 1 for one or more ``clk`` cycles requests a test, as
 does writing 1 to ``MBIST_CTRL.START``. The test starts when the engine is
 idle: no source or reconstructed block partly accepted, no block in the
-signature step, search or SAD check, and no update running. A result
+signature step, search or SAD check, and no update running. In revision
+1.2 a block that waits at a frame start does not count as partly
+accepted. It waits through the test, with its port closed, and ``STATUS``
+bit 0 does not count it either.
+
+From a test request until the test starts, take every result that the
+vector port offers without waiting for the reconstruction port. The
+request closes the reconstruction port at the next block boundary, so an
+intra loop that takes result k + 1 only after reconstructed block k would
+keep results in the engine, and the test and the loop would wait for each
+other. This holds for both revisions. A result
 waiting at the vector port does not delay it. ``mbist_done`` and
 ``STATUS[2]`` fall at the start and rise at the end, and ``mbist_fail``
 then shows whether any macro failed. Both hold until the next start or a
