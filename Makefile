@@ -134,7 +134,7 @@ $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.key
 FLAVOR_TAGS := L R SL
 GDS_FILES = $(foreach tag,$(FLAVOR_TAGS),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-$(BUILD_DIR)/6_final.gds $(BUILD_DIR)/7_eco.gds $(BUILD_DIR)/7_1_hold.gds: $(BUILD_DIR)/%.gds: $(BUILD_DIR)/%.odb
+$(BUILD_DIR)/6_final.gds $(BUILD_DIR)/7_eco.gds $(BUILD_DIR)/7_1_hold.gds $(BUILD_DIR)/8_geometry.gds: $(BUILD_DIR)/%.gds: $(BUILD_DIR)/%.odb
 	@echo "== $*.gds"
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  --output $(BUILD_DIR)/klayout.lyt --reference-dir $(BUILD_DIR) \
@@ -170,7 +170,7 @@ HANDOFF_MODELS = $(foreach corner,$(HANDOFF_CORNERS),$(foreach check,setup hold,
 handoff: $(BUILD_DIR)/handoff/$(DESIGN).lef $(HANDOFF_MODELS)
 
 # The final and ECO stages write the SPEF beside their database, so this rule only checks that it is there
-$(BUILD_DIR)/6_final.spef $(BUILD_DIR)/7_eco.spef $(BUILD_DIR)/7_1_hold.spef: $(BUILD_DIR)/%.spef: $(BUILD_DIR)/%.odb
+$(BUILD_DIR)/6_final.spef $(BUILD_DIR)/7_eco.spef $(BUILD_DIR)/7_1_hold.spef $(BUILD_DIR)/8_geometry.spef: $(BUILD_DIR)/%.spef: $(BUILD_DIR)/%.odb
 	@test -f $@
 
 $(BUILD_DIR)/handoff.key: flow/handoff.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(BUILD_DIR)/$(FINAL_STAGE).odb \
@@ -329,8 +329,9 @@ $(BUILD_DIR)/7_1_hold.odb: $(BUILD_DIR)/7_1_hold.key
 	$(call run_stage,$(OPENROAD) flow/eco_hold.tcl,7_1_hold)
 
 # Scan shift through every chain of the final netlist
+SCAN_SHIFT_DIR ?= build/scan_shift
 scan-shift: $(BUILD_DIR)/$(FINAL_STAGE).odb
-	bash scripts/scan_shift.sh $(BUILD_DIR)/$(FINAL_STAGE).odb $(BUILD_DIR)/reports/scan_chains_cts.txt build/scan_shift
+	bash scripts/scan_shift.sh $(BUILD_DIR)/$(FINAL_STAGE).odb $(BUILD_DIR)/reports/scan_chains_cts.txt $(SCAN_SHIFT_DIR)
 
 # Utilization, SLVT share and the other floorplan targets, and the clock tree targets, on the final database
 check-final: $(BUILD_DIR)/$(FINAL_STAGE).odb
@@ -351,14 +352,22 @@ check-clock-taps-fault: $(BUILD_DIR)/$(FINAL_STAGE).odb
 	grep '^FAIL u_table_0.u_macro ' $(BUILD_DIR)/faults/clock_fault_gate_tap.check.log
 	@echo "check-clock-taps-fault: the check failed on the moved SRAM, as it must"
 
-# Everything from a clean checkout: the flow to the ECO's GDS, the hand-off views, the project's own checks
-# on the final netlist, and the whole sign-off with its figures recorded
+# Everything from a clean checkout: release 1.1 to its final database, then side by side its views, checks and
+# sign-off, and revision 1.2's ECO with its own views, checks and sign-off
+# Each side's sign-off takes six threads, and the ECO's routing its eight, within the machine's fifteen cores.
+# The final database is taken as made in the two sides, so that they do not both check its stages' keys.
+signoff: $(BUILD_DIR)/7_1_hold.odb
+	$(MAKE) -k -j 2 --output-sync=recurse -o $(BUILD_DIR)/7_1_hold.odb -o $(BUILD_DIR)/7_1_hold.spef \
+	  signoff-release signoff-geometry
+
+# Release 1.1: the flow to the ECO's GDS, the hand-off views, the project's own checks on the final netlist, and
+# the whole sign-off with its figures recorded
 # A failing check of the project's own does not stop the sign-off run, and the target fails at the end.
-signoff: $(BUILD_DIR)/$(FINAL_STAGE).gds handoff
+signoff-release: $(BUILD_DIR)/$(FINAL_STAGE).gds handoff
 	@status=0; \
 	$(MAKE) -k scan-shift reset-x reset-x-fault reset-x-final reset-x-final-fault check-final check-clock-taps-fault check-models check-models-fault \
 	  || status=1; \
-	signoff run signoff/tonatiuh_ibc.toml -j 12 --record || status=1; \
+	signoff run signoff/tonatiuh_ibc.toml -j 6 --record || status=1; \
 	$(MAKE) handoff-reports || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed, see above"; fi; \
 	exit $$status
@@ -368,8 +377,9 @@ signoff: $(BUILD_DIR)/$(FINAL_STAGE).gds handoff
 HANDOFF_REPORTS_ARGS = --database $(BUILD_DIR)/$(FINAL_STAGE).odb --clock-report $(BUILD_DIR)/reports/eco_clock.txt \
   --logs $(BUILD_DIR)/logs --models $(notdir $(HANDOFF_MODELS))
 
+SIGNOFF_NAME ?= $(DESIGN)
 handoff-reports:
-	python3 scripts/handoff_reports.py --signoff build/signoff/$(DESIGN) --handoff $(BUILD_DIR)/handoff $(HANDOFF_REPORTS_ARGS)
+	python3 scripts/handoff_reports.py --signoff build/signoff/$(SIGNOFF_NAME) --handoff $(BUILD_DIR)/handoff $(HANDOFF_REPORTS_ARGS)
 
 # The same on links to the sign-off folder without the VSS drop report, which must fail
 HANDOFF_FAULT_DIR ?= build/handoff_reports_fault
@@ -420,8 +430,15 @@ ci:
 ECO_GEOMETRY_DIR ?= build/eco_geometry
 ECO_GEOMETRY_PATCHES := eco/geometry_rtl.patch eco/geometry_tb.patch
 .PHONY: eco-source
+ECO_GEOMETRY_INPUTS := design.json eco/geometry_design.py $(ECO_GEOMETRY_PATCHES) $(RTL_FILES) \
+  $(wildcard tb/*.sv tb/models/* tb/cells/* model/*.py tests/cases/*)
 
-eco-source:
+eco-source: $(ECO_GEOMETRY_DIR)/design.json
+
+$(ECO_GEOMETRY_DIR)/source.key: $(ECO_GEOMETRY_INPUTS) FORCE
+	$(call write_key)
+
+$(ECO_GEOMETRY_DIR)/design.json: $(ECO_GEOMETRY_DIR)/source.key
 	rm -rf $(ECO_GEOMETRY_DIR)/src $(ECO_GEOMETRY_DIR)/design.json
 	mkdir -p $(ECO_GEOMETRY_DIR)/src/tests
 	cp -r rtl tb model $(ECO_GEOMETRY_DIR)/src/
@@ -432,3 +449,69 @@ eco-source:
 	done
 	python3 eco/geometry_design.py design.json $(ECO_GEOMETRY_DIR)/src > $(ECO_GEOMETRY_DIR)/design.json.new
 	mv $(ECO_GEOMETRY_DIR)/design.json.new $(ECO_GEOMETRY_DIR)/design.json
+
+# Revision 1.2's ECO on the release 1.1 database
+# The patched RTL is synthesized with the release's script, the cones that changed are copied into the routed
+# database by eco/geometry.tcl, and the result has its own build folder, views, checks and sign-off.
+# The sub-makes that build its views and checks set BUILD_DIR to its folder, where these rules replace the
+# release's synthesis rule.
+RELEASE_DIR := build/$(DESIGN)
+GEOMETRY_DIR := build/$(DESIGN)_geometry
+GEOMETRY_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("$(ECO_GEOMETRY_DIR)/design.json"))["files"]))' 2>/dev/null)
+LOGIC_LIBERTY = $(foreach group,AO OA INVBUF SIMPLE,$(foreach flavor,LVT RVT SLVT,$(wildcard $(FLOW_HOME)/platforms/asap7/lib/NLDM/asap7sc7p5t_$(group)_$(flavor)_SS_nldm_2*.lib.gz)))
+ECO_LEFS = $(foreach tag,$(FLAVOR_TAGS),$(FLOW_HOME)/platforms/asap7/lef/asap7sc7p5t_28_$(tag)_1x_220121a.lef) \
+  $(FLOW_HOME)/platforms/asap7/lef/fakeram_256x128.lef $(FLOW_HOME)/platforms/asap7/lef/fakeram7_256x32.lef
+
+define run_geometry_stage
+	@mkdir -p $(GEOMETRY_DIR)/logs $(GEOMETRY_DIR)/reports
+	@echo "== $(2)"
+	@$(1) > $(GEOMETRY_DIR)/logs/$(2).log 2>&1 || { tail -40 $(GEOMETRY_DIR)/logs/$(2).log; echo "$(2) failed, see $(GEOMETRY_DIR)/logs/$(2).log"; exit 1; }
+	@grep -E '^(Patch|ECO|Scan|Change|Corner|Release|Revision|After|prediction|[0-9]+ (cone|of|released)|Wrote)' $(GEOMETRY_DIR)/logs/$(2).log || true
+endef
+
+.PHONY: eco-geometry signoff-release signoff-geometry reset-x-geometry
+
+# Synthesis of the patched RTL, with the release's script and settings
+$(GEOMETRY_DIR)/1_synth.key: flow/synth.tcl $(FLOW_COMMON) $(ECO_GEOMETRY_DIR)/design.json FORCE
+	$(call write_key,LANES=$(LANES) $(shell cat $(GEOMETRY_RTL) 2>/dev/null | sha256sum))
+
+$(GEOMETRY_DIR)/1_synth.v: $(GEOMETRY_DIR)/1_synth.key
+	$(call run_geometry_stage,BUILD_DIR=$(GEOMETRY_DIR) RTL_FILES="$(GEOMETRY_RTL)" yosys -c flow/synth.tcl,1_synth)
+
+# The cones whose function changed, proved against the release's synthesis, and the prediction of the change
+$(GEOMETRY_DIR)/eco_patch.key: eco/netlist_diff.py eco/database_nets.tcl eco/geometry_renames.txt $(RELEASE_DIR)/1_synth.v \
+    $(GEOMETRY_DIR)/1_synth.v $(RELEASE_DIR)/7_1_hold.odb FORCE
+	$(call write_key)
+
+$(GEOMETRY_DIR)/eco_patch.tcl: $(GEOMETRY_DIR)/eco_patch.key
+	$(call run_geometry_stage,ECO_DATABASE=$(RELEASE_DIR)/7_1_hold.odb ECO_NETS=$(GEOMETRY_DIR)/database_nets.txt \
+	  $(OPENROAD) eco/database_nets.tcl && python3 eco/netlist_diff.py $(RELEASE_DIR)/1_synth.v $(GEOMETRY_DIR)/1_synth.v $@.tmp \
+	  --lef $(ECO_LEFS) --liberty $(LOGIC_LIBERTY) --work $(GEOMETRY_DIR)/equiv --database-nets $(GEOMETRY_DIR)/database_nets.txt \
+	  --renames eco/geometry_renames.txt && mv $@.tmp $@,eco_patch)
+
+# The ECO on the routed database
+$(GEOMETRY_DIR)/8_geometry.key: eco/geometry.tcl flow/hold_swap.tcl scripts/clock_report.tcl $(CORNER_COMMON) \
+    $(GEOMETRY_DIR)/eco_patch.tcl $(RELEASE_DIR)/7_1_hold.odb $(RELEASE_DIR)/7_1_hold.spef FORCE
+	$(call write_key)
+
+$(GEOMETRY_DIR)/8_geometry.odb: $(GEOMETRY_DIR)/8_geometry.key
+	$(call run_geometry_stage,BUILD_DIR=$(GEOMETRY_DIR) RELEASE_DIR=$(RELEASE_DIR) ECO_PATCH=$(GEOMETRY_DIR)/eco_patch.tcl \
+	  $(OPENROAD) eco/geometry.tcl,8_geometry)
+
+# Revision 1.2's database, GDS and hand-off views
+eco-geometry: $(GEOMETRY_DIR)/8_geometry.odb
+	$(MAKE) BUILD_DIR=$(GEOMETRY_DIR) FINAL_STAGE=8_geometry $(GEOMETRY_DIR)/8_geometry.gds handoff
+
+reset-x-geometry: $(ECO_GEOMETRY_DIR)/design.json
+	bash scripts/reset_x.sh $(ECO_GEOMETRY_DIR)/src/rtl build/reset_x_geometry
+
+# Revision 1.2's project checks and sign-off; a failing check does not stop the rest, and the target fails at the end
+signoff-geometry: eco-geometry
+	@status=0; \
+	$(MAKE) -k BUILD_DIR=$(GEOMETRY_DIR) FINAL_STAGE=8_geometry RESET_X_FINAL_DIR=build/reset_x_final_geometry \
+	  SCAN_SHIFT_DIR=build/scan_shift_geometry reset-x-geometry scan-shift reset-x-final check-final check-models \
+	  || status=1; \
+	signoff run signoff/$(DESIGN)_geometry.toml -j 6 --record || status=1; \
+	$(MAKE) BUILD_DIR=$(GEOMETRY_DIR) FINAL_STAGE=8_geometry SIGNOFF_NAME=$(DESIGN)_geometry handoff-reports || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff-geometry: a check failed, see above"; fi; \
+	exit $$status

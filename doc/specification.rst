@@ -616,8 +616,8 @@ clock: ``w0``, up ``(r0, w1)``, up ``(r1, w0)``, down ``(r0, w1)``, down
 ``(r1, w0)``, ``r0``, with all-0 and all-1 words. It is started by the
 ``mbist_start`` pin or the ``MBIST_CTRL`` register. A start waits until the
 engine is idle, and the ports accept no new block from the start request
-until the test ends. The test takes ``10 * 256`` macro accesses plus a few
-cycles. When it ends, the map is cleared because the macros then hold test
+until the test ends. The test takes ``10 * 256`` macro access cycles and at
+most 16 cycles more from its start to ``mbist_done``. When it ends, the map is cleared because the macros then hold test
 patterns, ``mbist_done`` rises and ``mbist_fail`` gives the result. The
 per-macro result is in register ``MBIST_RESULT``.
 

@@ -20,7 +20,7 @@ diff -ru a/tb/ibc_model_pkg.sv b/tb/ibc_model_pkg.sv
 diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
 --- a/tb/tonatiuh_ibc_tb.sv
 +++ b/tb/tonatiuh_ibc_tb.sv
-@@ -74,7 +74,7 @@
+@@ -76,7 +76,7 @@
    localparam logic [11:0] ADDR_VEC_COUNT = 12'h018;
    localparam logic [11:0] ADDR_REC_COUNT = 12'h01C;
    localparam logic [11:0] ADDR_CONFIG = 12'h020;
@@ -29,7 +29,7 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
    localparam logic [31:0] FRAME_SIZE_RESET = 32'h010E_003C;
    localparam logic [31:0] FRAME_SIZE_MASK = 32'h01FF_007F;
    localparam logic [31:0] FRAME_START_MASK = 32'h0000_003F;
-@@ -143,6 +143,15 @@
+@@ -145,6 +145,15 @@
    int tag_x[2];
    int tag_y[2];
  
@@ -45,7 +45,7 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
    // traffic settings
    int traffic_total = 0;
    int traffic_kind = KIND_MIXED;
-@@ -374,6 +383,16 @@
+@@ -376,6 +385,16 @@
        return;
      end
  
@@ -62,7 +62,7 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
      // memory test
      if (mbist_done === 1'b0 && mbist_done_before) mbist_started(e);
      if (mbist_done === 1'b1 && !mbist_done_before) mbist_ended(e);
-@@ -391,6 +410,18 @@
+@@ -393,6 +412,18 @@
    function automatic void mbist_started(longint e);
      bit partial_source = src_beat > 0 && !(src_fire && src_beat == 15);
      bit partial_recon = rec_row > 0 && !(rec_fire && rec_row == 7);
@@ -81,7 +81,7 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
      $display("memory test started at edge %0d, %0d cycles after its request", e, e - mbist_request_edge);
      if (!mbist_request_open) error("a memory test started with no request");
      mbist_request_open = 0;
-@@ -489,8 +520,13 @@
+@@ -494,8 +525,13 @@
        scan_in = 16'(rng.next());
        if (edge_count > watchdog_limit)
          fatal($sformatf("watchdog: the run exceeded %0d cycles", watchdog_limit));
@@ -96,7 +96,7 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
      end
    end
  
-@@ -508,6 +544,12 @@
+@@ -513,6 +549,12 @@
        vec_fire = 0;
        take_result(vec_word, vec_seen_edge);
      end
@@ -109,7 +109,7 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
      if (vec_mode == READY_STRETCHES) begin
        if (edge_count >= vec_stretch_end) begin
          int roll = rng.range(0, 99);
-@@ -602,6 +644,7 @@
+@@ -607,6 +649,7 @@
    endfunction
  
    function automatic bit source_may_start(source_block block);
@@ -117,7 +117,7 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
      if (block.after_results >= 0 && results_done < block.after_results) return 0;
      if (block.after_recs >= 0) begin
        if (rec_blocks_done < block.after_recs) return 0;
-@@ -626,6 +669,7 @@
+@@ -631,6 +674,7 @@
        if (src_beat == 0) begin
          src_current.t_first = edge_count;
          src_current.idle_start = results_done == src_current.id;
@@ -125,7 +125,7 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
        end
        src_beat++;
        if (src_beat == 16) begin
-@@ -659,6 +703,10 @@
+@@ -664,6 +708,10 @@
        idle_source();
        return;
      end
@@ -136,7 +136,7 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
      src_valid = 1;
      src_data = src_current.beat(src_beat);
      src_sof = src_beat == 0 ? src_current.sof : sideband_noise ? rng.next() & 1 : 0;
-@@ -671,6 +719,7 @@
+@@ -676,6 +724,7 @@
    endfunction
  
    function automatic bit recon_may_start(recon_block block);
@@ -144,7 +144,7 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
      if (block.after_results >= 0 && results_done < block.after_results) return 0;
      if (block.after_sources >= 0 && src_blocks_done < block.after_sources) return 0;
      return 1;
-@@ -722,7 +771,7 @@
+@@ -727,7 +776,7 @@
        if (block.pos.ctu_x < pending[0].pos.ctu_x && block.pos.frame == pending[0].pos.frame) late_left_blocks++;
      end
      // A retagging first row may wait in the skid buffer until the searches that use the old CTU end
@@ -153,7 +153,7 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
        error($sformatf("reconstructed block %0d (%s, %s) took %0d cycles from its first row at edge %0d to its last",
                        block.id, pos_text(block.pos), choose(block.retag, "new CTU in its slot", "CTU already held"),
                        block.t_last - block.t_first, block.t_first));
-@@ -738,6 +787,7 @@
+@@ -743,6 +792,7 @@
        if (rec_row == 0) begin
          rec_current.t_first = edge_count;
          rec_current.held = rec_current.retag && recon_deadline(rec_current) < 0;
@@ -161,7 +161,7 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
        end
        rec_row++;
        if (rec_row == 8) begin
-@@ -753,7 +803,7 @@
+@@ -758,7 +808,7 @@
        rec_valid = 0;
      end
      if (rec_valid) begin
@@ -170,7 +170,7 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
          longint deadline = recon_deadline(rec_current);
          if (deadline >= 0 && edge_count + 1 > deadline) begin
            error($sformatf("reconstructed block %0d (%s, %s) offered at edge %0d is still waiting", rec_current.id,
-@@ -789,6 +839,10 @@
+@@ -794,6 +844,10 @@
        idle_recon();
        return;
      end
@@ -181,7 +181,7 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
      rec_valid = 1;
      rec_data = rec_current.row(rec_row);
      rec_sof = rec_row == 0 ? rec_current.sof : sideband_noise ? rng.next() & 1 : 0;
-@@ -1076,6 +1130,12 @@
+@@ -1081,6 +1135,12 @@
      result_edges.delete();
      tag_valid[0] = 0;
      tag_valid[1] = 0;
@@ -194,7 +194,7 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
      next_sof = 1;
      traffic_total = 0;
      model.clear();
-@@ -1386,8 +1446,373 @@
+@@ -1393,10 +1453,375 @@
      finish_traffic();
    endtask
  
@@ -564,6 +564,8 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
 +
    task automatic test_frame_edge();
      run_case("frame_edge_4k");
+     run_case("frame_edge_odd_rows");
+     geometry_changes();
 +    test_geometry();
      finish_traffic();
    endtask

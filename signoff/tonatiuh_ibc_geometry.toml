@@ -1,5 +1,5 @@
-# tonatiuh_ibc revision 1.2 sign-off configuration
-# the design is the patched copy that make eco-source writes
+# tonatiuh_ibc revision 1.2 sign-off configuration: the frame geometry ECO on the release 1.1 database
+# The same locked limits as release 1.1; the design is the patched copy that make eco-source writes.
 include = ["signoff/tonatiuh_ibc.limits.toml", "signoff/bumps.toml"]
 design = "build/eco_geometry/design.json"
 
@@ -8,6 +8,24 @@ patience = 4
 
 # the two clocks come from one source, ctl_clk divided by two outside the block
 related_clocks = [["core_clk", "ctl_clk"]]
+
+# equiv compares the ECO's database with the synthesis of the patched RTL
+[files]
+synth = "build/tonatiuh_ibc_geometry/1_synth.v"
+odb = "build/tonatiuh_ibc_geometry/8_geometry.odb"
+gds = "build/tonatiuh_ibc_geometry/8_geometry.gds"
+
+# the released database is the start; only the added registers join the clock tree
+[frozen]
+start = "build/tonatiuh_ibc/7_1_hold.odb"
+keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = ["u_src_ingress.start_row*", "u_src_ingress.frame_ahead*", "u_rec_ingress.start_wait*"]
+reason = "revision 1.2 adds these eight registers, scan flops on the clock leaf nets of released registers of their units"
+
+# the ECO's own targets: no released cell moves, and the change stays within the first clean run's figures
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 [[mode]]
 name = "func"

@@ -1,0 +1,413 @@
+# tonatiuh_ibc revision 1.2 ECO on the released database
+source [file join [file dirname [file normalize [info script]]] .. flow library.tcl]
+source $flow_dir/corners.tcl
+source $flow_dir/hold_swap.tcl
+source [file join [file dirname $flow_dir] scripts clock_report.tcl]
+set release_dir $::env(RELEASE_DIR)
+set stage 8_geometry
+
+# Read the released database with its extracted wires
+read_corner_libraries
+read_db $release_dir/7_1_hold.odb
+prepare_design
+set ::clock_tree_built 1
+read_constraints
+foreach corner {slow fast} {
+  read_spef -corner $corner $release_dir/7_1_hold.spef
+}
+puts "Release 1.1"
+report_corners
+
+# Record every cell's master and place
+set block [ord::get_db_block]
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+}
+
+# Read the cones to copy, from eco/netlist_diff.py
+source $::env(ECO_PATCH)
+puts "Patch: [llength $eco_cells] cells, [llength $eco_registers] registers, [llength $eco_sinks] cone ends"
+
+# Find each register by its RTL name, which the database writes with escaped brackets and Yosys's cell suffix
+proc rtl_name {name} {
+  regsub {\$_[A-Z0-9_]+_$} [string map {\\[ [ \\] ]} $name] {}
+}
+
+proc database_name {name} {
+  string map {[ \\[ ] \\]} $name
+}
+
+set registers {}
+foreach inst [$block getInsts] {
+  if {[string match SDF* [[$inst getMaster] getName]]} {
+    dict set registers [rtl_name [$inst getName]] $inst
+  }
+}
+
+proc find_inst {name} {
+  set inst [$::block findInst [database_name $name]]
+  if {$inst eq "NULL"} {
+    error "no cell $name in the database"
+  }
+  return $inst
+}
+
+# Keep every net whose pins change, to route it again
+set touched {}
+proc touch {net} {
+  if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+    dict set ::touched [$net getName] 1
+  }
+}
+
+# Return the database net of a patch reference, making new nets and tie cells as needed
+set eco_nets {}
+proc eco_net {reference} {
+  set block $::block
+  if {[dict exists $::eco_nets $reference]} {
+    return [dict get $::eco_nets $reference]
+  }
+  if {[regexp {^net:(\d+)$} $reference -> index]} {
+    set net [odb::dbNet_create $block eco_geometry_net_$index]
+  } elseif {[regexp {^reg:(.*):(\w+)$} $reference -> name pin]} {
+    if {![dict exists $::registers $name]} {
+      error "no register $name in the database"
+    }
+    set net [[[dict get $::registers $name] findITerm $pin] getNet]
+  } elseif {[regexp {^pin:(.*)/([^/]+)$} $reference -> name pin]} {
+    set net [[[find_inst $name] findITerm $pin] getNet]
+  } elseif {[regexp {^port:(.*)$} $reference -> name]} {
+    set net [[$block findBTerm $name] getNet]
+  } elseif {[regexp {^old:(.*)$} $reference -> name]} {
+    set net [$block findNet [database_name $name]]
+  } elseif {[regexp {^tie:([01])$} $reference -> value]} {
+    set kind [expr {$value ? "HI" : "LO"}]
+    set tie [odb::dbInst_create $block [[ord::get_db] findMaster TIE${kind}x1_ASAP7_75t_L] eco_geometry_tie_$value]
+    set net [odb::dbNet_create $block eco_geometry_tie_${value}_net]
+    [$tie findITerm [string index $kind 0]] connect $net
+  } else {
+    error "cannot read the patch reference $reference"
+  }
+  if {$net eq "NULL"} {
+    error "the patch reference $reference has no net in the database"
+  }
+  dict set ::eco_nets $reference $net
+  touch $net
+  return $net
+}
+
+# Count the cells whose outputs drive nothing, registers and macros aside
+proc count_idle_cells {} {
+  set count 0
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock] || [regexp {^(SDF|ICG)} [[$inst getMaster] getName]]} continue
+    set outputs 0
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal]} continue
+      incr outputs
+      set net [$iterm getNet]
+      if {$net ne "NULL"} {
+        incr loads [expr {[llength [$net getITerms]] - 1 + [llength [$net getBTerms]]}]
+      }
+    }
+    if {$outputs && !$loads} {
+      incr count
+    }
+  }
+  return $count
+}
+set idle_before [count_idle_cells]
+
+# Take out the fillers, and start incremental global routing
+remove_fillers
+global_route -start_incremental
+
+# Add the new registers as scan flops, each clocked from the leaf net of a released register on its clock
+set added_registers {}
+foreach entry $eco_registers {
+  lassign $entry name master data partner
+  if {![regexp {^DFF(H|L)QNx(\d)_ASAP7_75t_(\w+)$} $master -> edge drive flavor]} {
+    error "register $name maps to $master, which has no scan twin"
+  }
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster SDF${edge}x${drive}_ASAP7_75t_$flavor] [database_name $name]]
+  set partner_inst [dict get $registers $partner]
+  foreach pin {CLK SE} {
+    [$inst findITerm $pin] connect [[$partner_inst findITerm $pin] getNet]
+  }
+  set output [odb::dbNet_create $block eco_geometry_q_[llength $added_registers]]
+  [$inst findITerm QN] connect $output
+  dict set registers [rtl_name $name] $inst
+  lappend added_registers [list $inst $data $partner_inst]
+}
+
+# Add the combinational cells of the changed cones
+set index 0
+set added_cells {}
+foreach entry $eco_cells {
+  lassign $entry name master pins
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] eco_geometry_cell_$index]
+  foreach {pin reference} $pins {
+    [$inst findITerm $pin] connect [eco_net $reference]
+  }
+  lappend added_cells $inst
+  incr index
+}
+foreach entry $added_registers {
+  lassign $entry inst data
+  [$inst findITerm D] connect [eco_net $data]
+}
+
+# Move each changed cone end of a released cell to its new cone
+foreach entry $eco_sinks {
+  lassign $entry kind name pin reference
+  switch $kind {
+    reg { set inst [dict get $registers $name] }
+    macro { set inst [find_inst $name] }
+    default { error "the cone of output port $name changed, which this ECO does not patch" }
+  }
+  set iterm [$inst findITerm $pin]
+  touch [$iterm getNet]
+  $iterm disconnect
+  $iterm connect [eco_net $reference]
+}
+
+# Count the released cells that now drive nothing
+# They stay in place, because removing them would take pins off released nets, which would then be routed again.
+set idle_after [count_idle_cells]
+puts "ECO: [llength $added_cells] cells and [llength $added_registers] registers added,\
+  [expr {$idle_after - $idle_before}] released cells left driving nothing"
+
+# Put each new register into the scan chain of its partner, right after it
+# SDFH shifts through QN, so each added flop adds one inversion to its chain.
+set channel [open $release_dir/reports/scan_chains_cts.txt]
+set chain_report [split [string trimright [read $channel] \n] \n]
+close $channel
+set chain_of {}
+set next_of {}
+set previous {}
+foreach line $chain_report {
+  if {![regexp {^flop\s+(\d+)\s+(\S+)$} $line -> number name]} continue
+  dict set chain_of $name $number
+  if {[llength $previous] && [lindex $previous 0] == $number} {
+    dict set next_of [lindex $previous 1] $name
+  }
+  set previous [list $number $name]
+}
+set groups {}
+foreach entry $added_registers {
+  dict lappend groups [[lindex $entry 2] getName] [lindex $entry 0]
+}
+set inserted {}
+set chain_growth {}
+dict for {anchor flops} $groups {
+  if {![dict exists $next_of $anchor]} {
+    error "register $anchor is not followed by another flop in any chain of the release"
+  }
+  set next_input [[$block findInst [dict get $next_of $anchor]] findITerm SI]
+  set shift_net [$next_input getNet]
+  touch $shift_net
+  $next_input disconnect
+  foreach inst $flops {
+    [$inst findITerm SI] connect $shift_net
+    set shift_net [[$inst findITerm QN] getNet]
+    dict lappend inserted $anchor [$inst getName]
+  }
+  $next_input connect $shift_net
+  touch $shift_net
+  dict incr chain_growth [dict get $chain_of $anchor] [llength $flops]
+  puts "Scan: [llength $flops] flops added to chain [dict get $chain_of $anchor] after $anchor"
+}
+
+# Write the chain report with the added flops
+set report [open $build_dir/reports/scan_chains_cts.txt w]
+foreach line $chain_report {
+  if {[regexp {^chain\s+(\d+)\s+(\S+)\s+(\d+)\s+(\d+)\s+(\S+)\s+(\S+)$} $line -> number clock length inversions first last]
+      && [dict exists $chain_growth $number]} {
+    set count [dict get $chain_growth $number]
+    set line [format "chain %2d %-8s %5d %5d %s %s" $number $clock [expr {$length + $count}] [expr {$inversions + $count}] $first $last]
+  }
+  puts $report $line
+  if {[regexp {^flop\s+(\d+)\s+(\S+)$} $line -> number name] && [dict exists $inserted $name]} {
+    foreach flop [dict get $inserted $name] {
+      puts $report "flop $number $flop"
+    }
+  }
+}
+close $report
+
+# Place each new cell at the mean of its released neighbours' pins, then legalize it with every released cell held
+set new_insts [concat $added_cells [lmap entry $added_registers { lindex $entry 0 }]]
+foreach inst [$block getInsts] {
+  if {[string match eco_geometry_tie_* [$inst getName]]} {
+    lappend new_insts $inst
+  }
+}
+foreach pass {1 2 3} {
+  foreach inst $new_insts {
+    set xs {}
+    set ys {}
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK}} continue
+      foreach other [$net getITerms] {
+        set other_inst [$other getInst]
+        if {$other_inst eq $inst || ![$other_inst isPlaced]} continue
+        lappend xs [lindex [$other_inst getLocation] 0]
+        lappend ys [lindex [$other_inst getLocation] 1]
+      }
+    }
+    if {![llength $xs]} continue
+    $inst setLocation [expr {int([tcl::mathop::+ {*}$xs] / [llength $xs])}] [expr {int([tcl::mathop::+ {*}$ys] / [llength $ys])}]
+    $inst setPlacementStatus PLACED
+  }
+}
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
+    $inst setPlacementStatus LOCKED
+    lappend held $inst
+  }
+}
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Repair the new nets and the paths through them
+# Released paths keep their extracted wires; only the new nets are estimated from placement.
+estimate_parasitics -placement
+foreach corner {slow fast} {
+  read_spef -corner $corner $release_dir/7_1_hold.spef
+}
+puts "After the patch, before repair"
+report_corners
+foreach inst $held {
+  $inst setPlacementStatus LOCKED
+}
+repair_design -slew_margin 20
+repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+repair_timing -hold -hold_margin 2
+detailed_placement
+foreach inst $held {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# Drop the wires of every net whose cells were added, resized or moved, or whose pins changed
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+}
+set rerouted 0
+dict for {name flag} $touched {
+  set net [$block findNet $name]
+  if {$net eq "NULL"} continue
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+  }
+  incr rerouted
+}
+puts "ECO: $rerouted nets to route"
+global_route -end_incremental
+
+# Route the dropped nets, and route again where the router stops on a pin without an access point
+# As in the release's ECO stage, a stop with DRT-1231 on a pin of an untouched cell drops that cell's wires and
+# routes again; a stop on the same pin twice, or any other error, fails the stage.
+proc eco_detailed_route {} {
+  detailed_route -output_drc $::build_dir/reports/$::stage\_drc.rpt -verbose 1
+}
+set route_attempts 0
+set route_reset_pins {}
+while 1 {
+  incr route_attempts
+  set route_log ""
+  if {![catch {tee -variable route_log eco_detailed_route} message]} {
+    break
+  }
+  if {![regexp {\[ERROR DRT-1231\] Pin (\S+)/([^/\s]+) does not have access point} $route_log -> inst_name term_name]} {
+    error "ECO detailed route stopped: $message"
+  }
+  if {"$inst_name/$term_name" in $route_reset_pins || $route_attempts >= 5} {
+    error "ECO detailed route stopped on $inst_name/$term_name after $route_attempts attempts"
+  }
+  lappend route_reset_pins "$inst_name/$term_name"
+  foreach iterm [[$block findInst $inst_name] getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] in {POWER GROUND CLOCK} || [$iterm isClocked]} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  puts "ECO: route attempt $route_attempts stopped on $inst_name/$term_name, routing its cell's nets again"
+}
+set violations 0
+if {[file exists $build_dir/reports/${stage}_drc.rpt]} {
+  set channel [open $build_dir/reports/${stage}_drc.rpt]
+  set violations [regexp -all -line {^\s*violation type:} [read $channel]]
+  close $channel
+}
+puts "ECO routing: $route_attempts attempts, $violations violations left"
+
+# Extract the new wires and read them into both corners
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $build_dir/$stage.spef.tmp
+file rename -force $build_dir/$stage.spef.tmp $build_dir/$stage.spef
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/$stage.spef
+}
+puts "After routing"
+report_corners
+
+# Swap the launching flops of hold misses that the routing left, fill the rows and connect the supplies
+swap_hold_launchers
+fill_rows
+check_placement -verbose
+global_connect
+check_supplies
+puts "Revision 1.2"
+report_corners
+
+# Count the change against the release
+set counts {added 0 removed 0 resized 0 moved 0}
+set present {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match FILLER* [[$inst getMaster] getName]]} continue
+  dict set present $name 1
+  if {![dict exists $before $name]} {
+    dict incr counts added
+    continue
+  }
+  lassign [dict get $before $name] master location
+  if {$master ne [[$inst getMaster] getName]} {
+    dict incr counts resized
+  }
+  if {$location ne [$inst getLocation]} {
+    dict incr counts moved
+  }
+}
+dict for {name entry} $before {
+  if {![string match FILLER* [lindex $entry 0]] && ![dict exists $present $name]} {
+    dict incr counts removed
+  }
+}
+puts [format "Change: %d cells added, %d removed, %d resized, %d moved, %d nets routed again" \
+  {*}[dict values $counts] $rerouted]
+
+# Write the database, its DEF, and the reports that the checks read
+write_def $build_dir/$stage.def
+write_stage $stage.odb
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/${stage}_electrical.rpt
+report_checks -scenes slow -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 \
+  > $build_dir/reports/${stage}_setup.rpt
+report_checks -scenes fast -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 \
+  > $build_dir/reports/${stage}_hold.rpt
+clock_report $build_dir/reports/eco_clock.txt
