@@ -70,9 +70,10 @@ After a core reset, each stream samples ``FRAME_SIZE`` and ``FRAME_START``
 at its first block, so write them before you send that block. After a
 control reset the registers hold their reset values (a 3840 x 2160 frame)
 while the engine keeps the geometry that each stream sampled last, so
-write them again before the next frame starts. When you change the frame
-geometry, reset the core domain between the last block of one geometry and
-the first block of the next (interface specification, Registers).
+write them again before the next frame starts. In revision 1.1, when you
+change the frame geometry, reset the core domain between the last block of
+one geometry and the first block of the next (interface specification,
+Registers). Revision 1.2 needs no such reset (Revision 1.2, below).
 
 Port timing
 -----------
@@ -303,3 +304,30 @@ from the source port's valid register in ``u_src_ingress`` to the load
 enables of the source buffer in ``u_sig_gen``, and the hold slack of
 +3.0 ps at FF, on a scan shift path inside ``u_sig_update``. Neither path
 touches an SRAM.
+
+Revision 1.2
+------------
+
+Revision 1.2 is an ECO on the release 1.1 database. Its ports, pin
+places, outline, macro and cell placement and clock tree are those of
+release 1.1, so the floorplan, the bump plan and the clock balance above
+hold for both. These are the changes that you see:
+
+* ``ID`` reads ``0x1BC00102`` (``0x1BC00100`` in revision 1.1). Firmware
+  that reads ``ID[15:0]`` at ``0x0102`` or above can change ``FRAME_SIZE``
+  and ``FRAME_START`` at any time without a core reset. Write
+  ``FRAME_START`` first when ``START_CTU_ROW`` falls and ``FRAME_SIZE``
+  first when it rises (interface specification, Registers).
+* At a frame start the source port can hold ``src_ready`` at 0 until the
+  reconstruction stream has started the previous frame, and the
+  reconstruction port can hold ``rec_ready`` at 0 until the source stream
+  has started the frame. Neither wait occurs in a sustained 3840 x 2160
+  stream.
+* From a memory-test request until the test starts, take every result
+  without waiting for the reconstruction port (interface specification,
+  Memory test). This holds for revision 1.1 too.
+* The hand-off folder is ``build/tonatiuh_ibc_geometry/handoff/``, with the
+  same files as release 1.1's. Use its timing models, SPEF and netlists
+  with revision 1.2's GDS, because the ECO adds cells and routes nets
+  again. Port timing and power change by the figures that the README's
+  Release 1.2 section gives.

@@ -135,16 +135,25 @@ and 17 of 20, with survivors 7, 96, 97 and 102 as in release 1.1.
 Power and IR before and after
 -----------------------------
 
-**To be filled from the sign-off's power and ir checks on the layout with
-this stimulus.** Those checks were not run for this record. The "before"
-column is release 1.1 at commit 3dec400 (``015-rebuild-3dec400.rst``).
+The sign-off's ``power`` and ``ir`` checks ran on the release 1.1
+database, rebuilt by ``make`` in this checkout, with this stimulus
+(``signoff run signoff/tonatiuh_ibc.toml -j 6 --record``, SIGNOFF PASS,
+``019-mutant-draws.rst``). The "before" column is release 1.1's fresh-clone
+sign-off at commit 3dec400 (``015-rebuild-3dec400.rst``) on the old
+stimulus.
 
-==============================  ==========================  =====
-Figure                          Release 1.1, 3dec400        After
-==============================  ==========================  =====
-Power on the power-virus run    75.35 mW
-IR at 1.25 x power-virus power  1.4988%
-==============================  ==========================  =====
+==============================  ==========================  ==========================
+Figure                          Before (old stimulus)       After (this stimulus)
+==============================  ==========================  ==========================
+Power on the power-virus run    75.353 mW                   75.344 mW
+IR at 1.25 x power-virus power  1.4988%                     1.4990%
+==============================  ==========================  ==========================
+
+The figures hardly move. The stimulus raised the palette table's writes
+from 3.55% to 6.84% of cycles and the banks' mean share from 13.89% to
+14.37%, and both units are a small part of the total, in which the SRAMs'
+full-access figure does not depend on activity at all. The denser run is
+also a different random stream, and its power came out 0.01 mW lower.
 
 Not checked
 -----------

@@ -7,9 +7,9 @@ tonatiuh_ibc,die_area_um2,37727.9
 tonatiuh_ibc,excepted_endpoints,0
 tonatiuh_ibc,exceptions,6
 tonatiuh_ibc,hold_slack_ns,0.003669
-tonatiuh_ibc,ir_drop_virus_pct,1.49881
+tonatiuh_ibc,ir_drop_virus_pct,1.49901
 tonatiuh_ibc,period_ns,0.943
-tonatiuh_ibc,power_mw,75.3533
+tonatiuh_ibc,power_mw,75.3436
 tonatiuh_ibc,setup_slack_ns,0.005866
 tonatiuh_ibc,synth_cells,70913
 tonatiuh_ibc,timed_endpoints,57009
