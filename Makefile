@@ -487,7 +487,7 @@ $(GEOMETRY_DIR)/eco_patch.tcl: $(GEOMETRY_DIR)/eco_patch.key
 	$(call run_geometry_stage,ECO_DATABASE=$(RELEASE_DIR)/7_1_hold.odb ECO_NETS=$(GEOMETRY_DIR)/database_nets.txt \
 	  $(OPENROAD) eco/database_nets.tcl && python3 eco/netlist_diff.py $(RELEASE_DIR)/1_synth.v $(GEOMETRY_DIR)/1_synth.v $@.tmp \
 	  --lef $(ECO_LEFS) --liberty $(LOGIC_LIBERTY) --work $(GEOMETRY_DIR)/equiv --database-nets $(GEOMETRY_DIR)/database_nets.txt \
-	  --renames eco/geometry_renames.txt && mv $@.tmp $@,eco_patch)
+	  --renames eco/geometry_renames.txt --rectify && mv $@.tmp $@,eco_patch)
 
 # The ECO on the routed database
 $(GEOMETRY_DIR)/8_geometry.key: eco/geometry.tcl flow/hold_swap.tcl scripts/clock_report.tcl $(CORNER_COMMON) \

@@ -27,7 +27,8 @@ foreach inst [$block getInsts] {
 
 # Read the cones to copy, from eco/netlist_diff.py
 source $::env(ECO_PATCH)
-puts "Patch: [llength $eco_cells] cells, [llength $eco_registers] registers, [llength $eco_sinks] cone ends"
+puts "Patch: [llength $eco_cells] cells, [llength $eco_registers] registers, [llength $eco_sinks] cone ends,\
+  [llength $eco_moves] released nets to move"
 
 # Find each register by its RTL name, which the database writes with escaped brackets and Yosys's cell suffix
 proc rtl_name {name} {
@@ -173,6 +174,39 @@ foreach entry $eco_sinks {
   $iterm connect [eco_net $reference]
 }
 
+# Move loads of released nets to the nets' new versions
+# A load is named by its cell and pin in the release's synthesis. Repair can have put buffers between the net
+# and the pin since, so the pin's net must be the released net or one that it drives through buffers alone.
+proc through_buffers {net target} {
+  while {$net ne $target} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match BUF* [[[$driver getInst] getMaster] getName]]} {
+      return 0
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+  }
+  return 1
+}
+
+foreach entry $eco_moves {
+  lassign $entry name reference loads
+  set released [$block findNet [database_name $name]]
+  if {$released eq "NULL"} {
+    error "released net $name is missing"
+  }
+  set target [eco_net $reference]
+  foreach {cell pin} $loads {
+    set iterm [[find_inst $cell] findITerm $pin]
+    if {![through_buffers [$iterm getNet] $released]} {
+      error "$cell/$pin is no longer a load of released net $name"
+    }
+    touch [$iterm getNet]
+    $iterm disconnect
+    $iterm connect $target
+  }
+  puts "ECO: [expr {[llength $loads] / 2}] loads of $name moved to its new version"
+}
+
 # Count the released cells that now drive nothing
 # They stay in place, because removing them would take pins off released nets, which would then be routed again.
 set idle_after [count_idle_cells]
@@ -284,12 +318,14 @@ foreach corner {slow fast} {
 }
 puts "After the patch, before repair"
 report_corners
+# Every size change keeps the cell's footprint, since a wider released cell would overlap a held neighbour.
+# Repair then mends the new paths by buffers and flavour swaps.
 foreach inst $held {
   $inst setPlacementStatus LOCKED
 }
-repair_design -slew_margin 20
-repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
-repair_timing -hold -hold_margin 2
+repair_design -slew_margin 20 -match_cell_footprint
+repair_timing -setup -setup_margin 5 -match_cell_footprint -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+repair_timing -hold -hold_margin 2 -match_cell_footprint
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED

@@ -67,6 +67,15 @@ class Netlist:
             if not statement or statement == "endmodule":
                 continue
             self.read_statement(statement, directions)
+        self.directions = directions
+        self.index()
+
+    def index(self):
+        """Find every net's driver and loads."""
+        self.driver = {}
+        self.loads = defaultdict(list)
+        self.register_cells = {register_base(n): n for n, (m, p) in self.cells.items() if FLOP.match(m)}
+        path, directions = self.path, self.directions
         for name, (master, pins) in self.cells.items():
             for pin, nets in pins.items():
                 direction = directions[master].get(pin)
@@ -218,7 +227,7 @@ class Cones:
             stack.pop()
         return self.memo[net]
 
-    def cells(self, net, reused=None, reuse_keys=None):
+    def cells(self, net, stop=None):
         """The combinational cells of a net's fan-in cone, down to leaves and to nets in reused."""
         found = []
         stack = [self.netlist.resolve(net)]
@@ -227,7 +236,7 @@ class Cones:
             current = stack.pop()
             if current in seen or self.leaf(current) is not None:
                 continue
-            if reused is not None and any(key in reused for key in reuse_keys(current)):
+            if stop is not None and stop(current):
                 continue
             seen.add(current)
             name, pin = self.netlist.driver[current]
@@ -383,6 +392,7 @@ class Simulator:
         self.leaf_values = leaf_values
         self.mask = (1 << self.WIDTH) - 1
         self.values = {}
+        self.pin_values = {}
 
     def leaf_value(self, leaf):
         if leaf[0] == "const":
@@ -416,7 +426,7 @@ class Simulator:
             function = self.functions.get(master, {}).get(pin)
             if function is None:
                 sys.exit(f"no Liberty function for {master}/{pin}")
-            scope = {p: self.values[n] for p, n in inputs.items()}
+            scope = {p: self.pin_values.get((name, p), self.values[n]) for p, n in inputs.items()}
             self.values[current] = eval(function, {}, scope) & self.mask
             stack.pop()
         return self.values[net]
@@ -496,6 +506,235 @@ def match_renamed(old, new, functions):
     return renamed
 
 
+class OverrideSimulator(Simulator):
+    """Values of the released netlist with some of its nets given other values."""
+
+    def __init__(self, netlist, cones, functions, leaf_values, pin_values):
+        super().__init__(netlist, cones, functions, leaf_values)
+        self.pin_values = pin_values
+
+    def end_value(self, end, net, pin):
+        return self.pin_values[pin] if pin in self.pin_values else self.value(net)
+
+
+def fanout_ends(netlist, net, loads):
+    """The cone ends that a net reaches through combinational cells."""
+    found = set()
+    stack = [net]
+    seen = set()
+    while stack:
+        current = stack.pop()
+        if current in seen:
+            continue
+        seen.add(current)
+        if current in netlist.outputs:
+            found.add(("port", current))
+        for cell, pin in loads.get(current, []):
+            master, pins = netlist.cells[cell]
+            if FLOP.match(master):
+                if pin == "D":
+                    found.add(("reg", register_base(cell), "D"))
+            elif MACRO.match(master) or GATE.match(master):
+                found.add(("macro", cell, pin))
+            else:
+                for other, nets in pins.items():
+                    if netlist.directions[master][other] == "output":
+                        stack.append(netlist.resolve(nets[0]))
+    return found
+
+
+def fanout_nets(netlist, net, loads):
+    """The net and the nets that it reaches through combinational cells."""
+    found = set()
+    stack = [net]
+    while stack:
+        current = stack.pop()
+        if current in found:
+            continue
+        found.add(current)
+        for cell, pin in loads.get(current, []):
+            master, pins = netlist.cells[cell]
+            if FLOP.match(master) or MACRO.match(master) or GATE.match(master):
+                continue
+            stack += [netlist.resolve(n[0]) for p, n in pins.items() if netlist.directions[master][p] == "output"]
+    return found
+
+
+def end_pin(netlist, end):
+    """The cell pin of a cone end, or None for a port."""
+    if end[0] == "reg":
+        return (netlist.register_cells[end[1]], end[2])
+    if end[0] == "macro":
+        return (end[1], end[2])
+    return None
+
+
+def load_ends(netlist, load, loads):
+    """The cone ends that one load pin of a net reaches."""
+    cell, pin = load
+    master, pins = netlist.cells[cell]
+    if FLOP.match(master):
+        return {("reg", register_base(cell), pin)}
+    if MACRO.match(master) or GATE.match(master):
+        return {("macro", cell, pin)}
+    found = set()
+    for other, nets in pins.items():
+        if netlist.directions[master][other] == "output":
+            found |= fanout_ends(netlist, netlist.resolve(nets[0]), loads)
+    return found
+
+
+def resolved_loads(netlist):
+    loads = defaultdict(list)
+    for net, entries in netlist.loads.items():
+        loads[netlist.resolve(net)] += entries
+    return loads
+
+
+def cone_nets(netlist, cones, net):
+    """The nets of a net's fan-in cone, leaves aside."""
+    nets = set()
+    for cell in cones.cells(net):
+        master, pins = netlist.cells[cell]
+        nets.update(netlist.resolve(n[0]) for p, n in pins.items() if netlist.directions[master][p] == "output")
+    return nets
+
+
+def rectify(old, new, old_cones, new_cones, old_values, new_values, functions, leaf_values, changed,
+            old_sinks, new_sinks, cells, database_nets):
+    """Released nets that, given the value of a new net, make changed cone ends right without copying them.
+
+    A change that reaches many registers through one signal (an enable that gains a term, say) copies every
+    cone behind it. Moving the loads of the released net of that signal to its new version changes the same
+    registers with a few cells. A new net of the copied cones is tried against the released net of its cone
+    ends whose values differ from it in the fewest places; it is kept when it makes more cone ends right and
+    none of the released net's other cone ends wrong.
+    """
+    old_loads = resolved_loads(old)
+    remaining = set(s for s in changed if s in old_sinks)
+    new_nets = []
+    for cell in cells:
+        master, pins = new.cells[cell]
+        new_nets += [new.resolve(n[0]) for p, n in pins.items() if new.directions[master][p] == "output"]
+    depth = {}
+
+    def level(net):
+        stack = [net]
+        while stack:
+            current = stack[-1]
+            if current in depth:
+                stack.pop()
+                continue
+            if new_cones.leaf(current) is not None or current not in new.driver:
+                depth[current] = 0
+                stack.pop()
+                continue
+            name, pin = new.driver[current]
+            inputs = [new.resolve(n[0]) for p, n in new.cells[name][1].items() if p != pin]
+            missing = [n for n in inputs if n not in depth]
+            if missing:
+                stack.extend(missing)
+                continue
+            depth[current] = 1 + max((depth[n] for n in inputs), default=0)
+            stack.pop()
+        return depth[net]
+
+    new_nets.sort(key=lambda net: (level(net), net))
+    # A cone end's own net is left out, since moving its one load is the same as copying its cone
+    end_nets = {old.resolve(net) for net in old_sinks.values()}
+    old_cone_of = {sink: cone_nets(old, old_cones, old_sinks[sink]) - end_nets for sink in remaining}
+    new_cone_of = {sink: cone_nets(new, new_cones, new_sinks[sink]) for sink in remaining}
+    fanouts = {}
+    substitutions = {}
+    limit = Simulator.WIDTH // 16
+    for net in new_nets:
+        if not remaining:
+            break
+        users = [sink for sink in remaining if net in new_cone_of[sink]]
+        if not users:
+            continue
+        value = new_values.value(net)
+        candidates = set().union(*(old_cone_of[sink] for sink in users)) & database_nets
+        candidates -= set(substitutions)
+        scored = sorted((bin(value ^ old_values.value(o)).count("1"), o) for o in candidates)
+        scored = [(distance, o) for distance, o in scored if 0 < distance <= limit][:3]
+        for distance, candidate in scored:
+            if candidate not in fanouts:
+                fanouts[candidate] = fanout_ends(old, candidate, old_loads)
+            ends = [e for e in fanouts[candidate] if e in old_sinks and e in new_sinks]
+
+            # Move every load first, then only the loads that reach no cone end that the move breaks
+            loads = [load for load in old_loads.get(candidate, []) if old.directions[old.cells[load[0]][0]][load[1]] != "output"]
+            gained, broken = set(), ["none tried"]
+            for trial_round in range(2):
+                trial = dict(substitutions)
+                trial[candidate] = (net, loads)
+                pin_values = {load: new_values.value(n) for o, (n, moved) in trial.items() for load in moved}
+                simulator = OverrideSimulator(old, old_cones, functions, leaf_values, pin_values)
+                right = {e for e in ends
+                         if simulator.end_value(e, old_sinks[e], end_pin(old, e)) == new_values.value(new_sinks[e])}
+                broken = [e for e in ends if e not in remaining and e not in right]
+                gained = right & remaining
+                if not broken or not gained:
+                    break
+                reach = {load: load_ends(old, load, old_loads) for load in loads}
+                loads = [load for load in loads if not reach[load] & set(broken)]
+                if not loads:
+                    break
+            if gained and not broken:
+                substitutions[candidate] = (net, loads)
+                remaining -= gained
+                print(f"  rectify {len(loads)} loads of {candidate} by a new net of depth {level(net)}: "
+                      f"{len(gained)} cone ends right, {distance} of {Simulator.WIDTH} values differ")
+                break
+    rectified = set(s for s in changed if s in old_sinks) - remaining
+    print(f"{len(substitutions)} released nets take new values, which make {len(rectified)} of "
+          f"{len(changed)} changed cone ends right in simulation")
+    return substitutions, rectified
+
+
+def merged_netlist(old, new, new_cones, substitutions, copy_cells, net_in_old):
+    """The released netlist with the cones of the substituted nets copied in and the released nets' loads moved."""
+    merged = Netlist.__new__(Netlist)
+    merged.path = "released netlist with the substitutions"
+    merged.directions = old.directions
+    merged.inputs, merged.outputs = old.inputs, old.outputs
+    merged.alias = dict(old.alias)
+    merged.cells = {name: (master, {p: list(n) for p, n in pins.items()}) for name, (master, pins) in old.cells.items()}
+    released_flops = {register_base(n): n for n, (m, p) in old.cells.items() if FLOP.match(m)}
+    names = {}
+
+    def net_of(net):
+        net = new.resolve(net)
+        leaf = new_cones.leaf(net)
+        if leaf is None:
+            return net_in_old(net) or names.setdefault(net, f"rectify_net_{len(names)}")
+        if leaf[0] == "const":
+            return f"1'b{leaf[1]}"
+        if leaf[0] == "port":
+            return leaf[1]
+        if leaf[0] == "macro":
+            return merged.cells[leaf[1]][1][leaf[2]][0]
+        if leaf[1] in released_flops:
+            return merged.cells[released_flops[leaf[1]]][1][leaf[2]][0]
+        flop = f"{leaf[1]}$_ADDED_"
+        if flop not in merged.cells:
+            master = new.cells[[n for n in new.cells if register_base(n) == leaf[1]][0]][0]
+            merged.cells[flop] = (master, {"CLK": ["1'b0"], "D": ["1'b0"], "QN": [f"rectify_q_{len(names)}"]})
+            names[f"flop {flop}"] = merged.cells[flop][1]["QN"][0]
+        return merged.cells[flop][1]["QN"][0]
+
+    for cell in copy_cells:
+        master, pins = new.cells[cell]
+        merged.cells[f"rectify_{cell}"] = (master, {p: [net_of(n[0])] for p, n in pins.items()})
+    for released, (net, moved) in substitutions.items():
+        target = net_of(net)
+        for name, pin in moved:
+            merged.cells[name][1][pin] = [target]
+    merged.index()
+    return merged
+
+
 def sinks(netlist):
     """Every cone end: register data and scan pins, gate enables, macro inputs and output ports."""
     result = {}
@@ -525,6 +764,8 @@ def main():
     parser.add_argument("--work", required=True, help="folder for the equivalence run")
     parser.add_argument("--database-nets", required=True, help="names of the nets of the released database")
     parser.add_argument("--renames", help="pairs of a new register's name and its released name")
+    parser.add_argument("--rectify", action="store_true",
+                        help="move the loads of released nets to new nets where that avoids copying cones")
     arguments = parser.parse_args()
 
     # Read both netlists
@@ -596,17 +837,23 @@ def main():
             keys.append(new_values.value(net))
         return keys
 
+    # Nets that the loads moved below may change are not reused, so that no copied cone meets itself
+    blocked = set()
+
     def reused_net(net):
         for key in reuse_keys(net):
-            if key in reused:
+            if key in reused and reused[key] not in blocked:
                 return reused[key]
         return None
+
+    def reusable(net):
+        return reused_net(net) is not None
 
     # Prove every reuse by value, and copy the cone below any that fails
     for attempt in range(4):
         cells = []
         for sink in changed:
-            cells += new_cones.cells(new_sinks[sink], reused, reuse_keys)
+            cells += new_cones.cells(new_sinks[sink], reusable)
         cells = sorted(set(cells))
         by_value = {}
         for name in cells:
@@ -628,6 +875,77 @@ def main():
             reused.pop(new_values.value(key[1]), None)
     else:
         sys.exit("reuses by value still fail their proof after four rounds")
+
+    # Move the loads of released nets to new versions where that makes cone ends right, and prove it
+    substitutions, rectified = {}, set()
+    if arguments.rectify:
+        substitutions, rectified = rectify(old, new, old_cones, new_cones, old_values, new_values, functions,
+                                           leaf_values, changed, old_sinks, new_sinks, cells, database_nets)
+    loads = resolved_loads(old)
+    for attempt in range(6):
+        if not substitutions:
+            break
+        blocked.clear()
+        for released, (net, moved) in substitutions.items():
+            for cell, pin in moved:
+                master, pins = old.cells[cell]
+                for other, nets in pins.items():
+                    if old.directions[master][other] == "output" and not FLOP.match(master):
+                        blocked |= fanout_nets(old, old.resolve(nets[0]), loads)
+        copy_cells = sorted(set(c for n, moved in substitutions.values() for c in new_cones.cells(n, reusable)))
+        merged = merged_netlist(old, new, new_cones, substitutions, copy_cells, reused_net)
+        merged_sinks = sinks(merged)
+        ends_of = {released: set().union(*(load_ends(old, load, loads) for load in moved))
+                   for released, (net, moved) in substitutions.items()}
+        ends = set().union(*ends_of.values())
+        pairs = [(e, merged_sinks[e], new_sinks[e]) for e in sorted(ends, key=repr) if e in merged_sinks and e in new_sinks]
+        failed = prove_pairs(merged, new, pairs, arguments.liberty, Path(arguments.work) / f"rectify_{attempt}")
+        wrong = set(e for e in failed if e in rectified or e not in changed)
+        if not wrong:
+            rectified -= set(failed)
+
+            # Drop the moves that make no cone end right, which only add cells
+            idle = [released for released, found in ends_of.items() if not found & rectified]
+            if not idle:
+                break
+            for released in idle:
+                del substitutions[released]
+            print(f"{len(idle)} moves make no cone end right and are dropped")
+            continue
+
+        # Copy the changed cone ends that a move leaves wrong, and drop every move that breaks an unchanged one
+        # Copy the changed cone ends that a move leaves wrong, and keep only the loads that break no unchanged one
+        broken = wrong - set(changed)
+        rectified -= wrong
+        still_right = set(rectified)
+        dropped = 0
+        for released, found in list(ends_of.items()):
+            if not found & broken:
+                continue
+            net, moved = substitutions[released]
+            kept = [load for load in moved if not load_ends(old, load, loads) & broken]
+            rectified -= found
+            if kept:
+                substitutions[released] = (net, kept)
+                rectified |= set().union(*(load_ends(old, load, loads) for load in kept)) & still_right
+            else:
+                del substitutions[released]
+            dropped += len(moved) - len(kept)
+        print(f"the moves leave {len(wrong & set(changed))} changed cone ends wrong, which are copied instead, and "
+              f"{len(broken)} unchanged ones; {dropped} loads kept in place")
+    else:
+        print("the moves still change after six rounds, so every changed cone is copied instead")
+        substitutions, rectified = {}, set()
+        blocked.clear()
+    if not substitutions:
+        blocked.clear()
+    copied_ends = [sink for sink in changed if sink not in rectified]
+    cells = []
+    for sink in copied_ends:
+        cells += new_cones.cells(new_sinks[sink], reusable)
+    for net, moved in substitutions.values():
+        cells += new_cones.cells(net, reusable)
+    cells = sorted(set(cells))
     new_nets = {}
     reused_nets = set()
 
@@ -673,9 +991,16 @@ def main():
         lines.append(f"  {{{{{new_registers[base]}}} {master} {reference(pins['D'][0])} {{{partner}}}}}")
     lines.append("}")
     lines.append("")
+    lines.append("# released nets with loads that move to a new net: released net, reference, cell and pin of each load")
+    lines.append("set eco_moves {")
+    for released, (net, moved) in sorted(substitutions.items()):
+        pairs = " ".join(f"{{{cell}}} {pin}" for cell, pin in sorted(moved))
+        lines.append(f"  {{{{{released}}} {reference(net)} {{{pairs}}}}}")
+    lines.append("}")
+    lines.append("")
     lines.append("# changed cone ends of released cells: kind name pin reference")
     lines.append("set eco_sinks {")
-    for sink in changed:
+    for sink in copied_ends:
         if sink[0] == "reg" and sink[1] in added:
             continue
         net = new_sinks[sink]
@@ -688,12 +1013,12 @@ def main():
 
     # Predict the change
     references = {reference(nets[0]) for name in cells for pin, nets in new.cells[name][1].items()}
-    references |= {reference(new_sinks[sink]) for sink in changed}
+    references |= {reference(new_sinks[sink]) for sink in copied_ends}
     released = sorted(r for r in references if not r.startswith(("net:", "tie:")))
-    reconnected = [s for s in changed if not (s[0] == "reg" and s[1] in added)]
+    reconnected = [s for s in copied_ends if not (s[0] == "reg" and s[1] in added)]
     print(f"prediction: {len(cells)} combinational cells and {len(added)} registers added, "
           f"{len(new_nets) + len(added)} new nets, {len(released)} released nets gain loads, "
-          f"{len(reconnected)} released cone ends reconnected")
+          f"{len(reconnected)} released cone ends reconnected, the loads of {len(substitutions)} released nets moved")
     print(f"wrote {arguments.patch}")
 
 

@@ -71,3 +71,9 @@ names = ["s_axil_wdata[7]", "s_axil_wdata[8]", "s_axil_wdata[9]", "s_axil_wdata[
          "s_axil_wdata[26]", "s_axil_wdata[27]", "s_axil_wdata[28]", "s_axil_wdata[29]", "s_axil_wdata[30]",
          "s_axil_wdata[31]", "s_axil_wstrb[1]"]
 reason = "reserved register bits: FRAME_SIZE uses bits 6:0 and 24:16, FRAME_START 5:0 and MBIST_CTRL bit 0"
+
+# revision 1.2's bench must catch the loss of the stale tag drop, the fix for the width 2, 1, 2 case
+[[fault]]
+name = "geometry_tag_drop_lost"
+patch = "tests/cases/geometry_fault_tag_drop.patch"
+fails = "bench"
