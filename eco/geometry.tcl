@@ -318,14 +318,29 @@ foreach corner {slow fast} {
 }
 puts "After the patch, before repair"
 report_corners
-# Every size change keeps the cell's footprint, since a wider released cell would overlap a held neighbour.
-# Repair then mends the new paths by buffers and flavour swaps.
+# Repair the new paths, then give back its size to every released cell that repair made wider or narrower
+# A wider released cell would overlap its held neighbour, so only flavour swaps, which keep the width, stay.
+proc restore_widths {} {
+  set restored 0
+  foreach inst $::held {
+    set master [lindex [dict get $::before [$inst getName]] 0]
+    set original [[ord::get_db] findMaster $master]
+    if {[[$inst getMaster] getWidth] != [$original getWidth]} {
+      $inst swapMaster $original
+      incr restored
+    }
+  }
+  return $restored
+}
+
 foreach inst $held {
   $inst setPlacementStatus LOCKED
 }
-repair_design -slew_margin 20 -match_cell_footprint
-repair_timing -setup -setup_margin 5 -match_cell_footprint -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
-repair_timing -hold -hold_margin 2 -match_cell_footprint
+repair_design -slew_margin 20
+repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+puts "Repair: [restore_widths] released cells given back their width after setup repair"
+repair_timing -hold -hold_margin 2
+puts "Repair: [restore_widths] released cells given back their width after hold repair"
 detailed_placement
 foreach inst $held {
   $inst setPlacementStatus PLACED
