@@ -499,8 +499,10 @@ $(GEOMETRY_DIR)/8_geometry.odb: $(GEOMETRY_DIR)/8_geometry.key
 	  $(OPENROAD) eco/geometry.tcl,8_geometry)
 
 # Revision 1.2's database, GDS and hand-off views
+GEOMETRY_MAKE = $(MAKE) BUILD_DIR=$(GEOMETRY_DIR) FINAL_STAGE=8_geometry -o $(GEOMETRY_DIR)/8_geometry.odb
+
 eco-geometry: $(GEOMETRY_DIR)/8_geometry.odb
-	$(MAKE) BUILD_DIR=$(GEOMETRY_DIR) FINAL_STAGE=8_geometry $(GEOMETRY_DIR)/8_geometry.gds handoff
+	$(GEOMETRY_MAKE) $(GEOMETRY_DIR)/8_geometry.gds handoff
 
 reset-x-geometry: $(ECO_GEOMETRY_DIR)/design.json
 	bash scripts/reset_x.sh $(ECO_GEOMETRY_DIR)/src/rtl build/reset_x_geometry
@@ -508,10 +510,9 @@ reset-x-geometry: $(ECO_GEOMETRY_DIR)/design.json
 # Revision 1.2's project checks and sign-off; a failing check does not stop the rest, and the target fails at the end
 signoff-geometry: eco-geometry
 	@status=0; \
-	$(MAKE) -k BUILD_DIR=$(GEOMETRY_DIR) FINAL_STAGE=8_geometry RESET_X_FINAL_DIR=build/reset_x_final_geometry \
-	  SCAN_SHIFT_DIR=build/scan_shift_geometry reset-x-geometry scan-shift reset-x-final check-final check-models \
-	  || status=1; \
+	$(GEOMETRY_MAKE) -k RESET_X_FINAL_DIR=build/reset_x_final_geometry SCAN_SHIFT_DIR=build/scan_shift_geometry \
+	  reset-x-geometry scan-shift reset-x-final check-final check-models || status=1; \
 	signoff run signoff/$(DESIGN)_geometry.toml -j 6 --record || status=1; \
-	$(MAKE) BUILD_DIR=$(GEOMETRY_DIR) FINAL_STAGE=8_geometry SIGNOFF_NAME=$(DESIGN)_geometry handoff-reports || status=1; \
+	$(GEOMETRY_MAKE) SIGNOFF_NAME=$(DESIGN)_geometry handoff-reports || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff-geometry: a check failed, see above"; fi; \
 	exit $$status

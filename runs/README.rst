@@ -36,6 +36,9 @@ Date        Commit   Stage reached        WNS       TNS       Hold            Ov
 2026-12-22  3dec400  detailed route       -12.0 ps  -14.8 ps  -0.6 ps at FF   0         0    76,204  --                  015-rebuild-3dec400.rst
 2026-12-22  3dec400  sign-off, fresh      +5.9 ps   0         +3.7 ps at FF   0         0    76,259  10,186 um2 cells    015-rebuild-3dec400.rst
 2026-12-23  aeca813  function, rev. 1.2   --        --        --              --        --   --      --                  018-geometry-function.rst
+2026-12-23  0652413  sign-off, new bench  +5.9 ps   0         +3.7 ps at FF   0         0    76,259  10,186 um2 cells    019-mutant-draws.rst
+2026-12-23  6692686  ECO rev. 1.2, 1-3    --        --        --              --        --   --      --                  020-geometry-eco.rst
+2026-12-23  9711001  ECO rev. 1.2, 4      --        --        --              --        --   --      --                  020-geometry-eco.rst
 ==========  =======  ===================  ========  ========  ==============  ========  ===  ======  ==================  =======================
 
 The bench and mutation runs that decided RTL changes are in
@@ -43,8 +46,9 @@ The bench and mutation runs that decided RTL changes are in
 clean rebuild in ``009-ir-hot-spots.rst``, and that of the fresh-clone
 run at 3dec400 in ``016-ir-hot-spots.rst``. The power-virus run's unit
 activity, before and after its denser stimulus, is in
-``017-power-virus-activity.rst``. ``signoff.csv`` holds the
-figures of the sign-off of the fresh-clone run at 3dec400, written by
-``signoff run --record``. The flow's
+``017-power-virus-activity.rst``, and the mutant draws beyond the
+sign-off's own in ``019-mutant-draws.rst``. ``signoff.csv`` holds the
+figures of the sign-off of release 1.1's database with the present bench,
+written by ``signoff run --record``. The flow's
 figures are its own timing on extracted wires; the sign-off rows are the
 sign-off command's.

@@ -1,0 +1,111 @@
+Revision 1.2 ECO on the release 1.1 database
+=============================================
+
+Revision 1.2 changes the frame geometry logic (specification, Frame
+geometry). Its RTL is the locked RTL with ``eco/geometry_rtl.patch``, and
+the change goes into the routed release 1.1 database
+(``build/tonatiuh_ibc/7_1_hold.odb``) as an ECO, so that the floorplan, pins,
+placement and clock tree stay as released. This record covers the first
+runs of the ECO stage in one checkout, after ``make`` had rebuilt release
+1.1's database (2 h 39 min on 8 threads, on a machine shared with bench and
+proof jobs).
+
+Method
+------
+
+``make eco-geometry`` runs three steps.
+
+1. ``flow/synth.tcl`` synthesizes the patched RTL, unchanged, into
+   ``build/tonatiuh_ibc_geometry/1_synth.v``.
+2. ``eco/netlist_diff.py`` compares that netlist with the release's
+   synthesis, cone end by cone end (register data inputs, clock-gate
+   enables, SRAM inputs and output ports), down to register outputs, SRAM
+   outputs, ports and constants. Cone ends whose simulated values differ
+   are changed. The rest whose structure differs are proved equal or not
+   by ABC's functional reduction (``fraig``) on a miter of both cones.
+   Registers that synthesis names after a module port are paired with
+   their RTL names by ``eco/geometry_renames.txt``. The cones of the
+   changed ends are then copied, but every net of a copied cone whose
+   function a released net already has is taken from the database, each
+   such reuse proved by the same reduction. Where one signal changes many
+   cones (the signal that holds the source stream's frame start, for
+   example), the loads of its released net move to its new version
+   instead, and each such move is proved on every cone end that it
+   reaches.
+3. ``eco/geometry.tcl`` reads the release's database with its extracted
+   wires, adds the new scan flops on the clock leaf nets of released
+   registers of their unit and into the scan chain after those registers,
+   adds the copied cells and moves the loads, places the new cells at the
+   mean of their neighbours' pins and legalizes them with every released
+   cell held, repairs the new paths, routes the changed nets incrementally
+   and extracts them, swaps launching flops of hold misses to a slower
+   flavour and writes ``8_geometry.odb``, its DEF and SPEF, and the scan
+   chain and clock reports that the project's checks read.
+
+Prediction
+----------
+
+From the synthesis, before the ECO stage first ran
+(``build/tonatiuh_ibc_geometry/logs/eco_patch.log``)::
+
+   514 cone ends differ in simulation; 4796 differ in structure alone, proving which differ in function
+   4649 of 4796 pairs proved equal, 147 not
+   661 cone ends differ, 8 registers are new
+   41 released nets take new values, which make 597 of 661 changed cone ends right in simulation
+   prediction: 1808 combinational cells and 8 registers added, 1816 new nets, 1446 released nets gain loads,
+   157 released cone ends reconnected, the loads of 11 released nets moved
+
+So the change should add 1,816 cells and route at most 3,430 nets again:
+1,816 new ones, 1,446 released ones that gain loads, up to 157 that lose a
+cone end and 11 whose loads move. The router also moves neighbouring
+wires, so the measured figure can be higher.
+
+With only cone copying, the same synthesis gave 2,763 cells, and moving
+whole nets without choosing their loads 2,330. Most of the remaining cells
+are the palette's color table registers, whose cones the move of the
+frame-start hold does not right (74 of them were wrong under it in the
+proof).
+
+Runs
+----
+
+The first three runs stopped before routing:
+
+===  ======================================  ================================================================
+Run  Patch                                   Stop
+===  ======================================  ================================================================
+1    2,330 cells, whole released nets moved  ``DPL-0033`` after repair
+2    2,164 cells, chosen loads moved         ``RSZ-3006`` in ``repair_design``, released cells held by
+                                             ``setDoNotTouch``
+3    1,808 cells (the present patch)         ``DPL-0033`` again, with ``-match_cell_footprint``
+===  ======================================  ================================================================
+
+Repair had widened released cells, which then overlapped their held
+neighbours::
+
+   [INFO RSZ-0051] Resized 374 instances: 160 up, 0 up match, 0 down, 214 VT
+   [WARNING DPL-0011] Padding check failed (26).
+   [ERROR DPL-0033] detailed placement checks failed.
+
+Holding released cells with ``setDoNotTouch`` stopped ``repair_design``
+instead, on a buffer before a held register's data pin::
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_rec_ingress.accept_pos\[12\]$_SDFFE_PP0P_/D' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net eco_geometry_net_1409
+
+and ``-match_cell_footprint`` does not restrict ASAP7's cells, whose
+Liberty has no footprints. Since run 4 the stage gives each widened
+released cell its size back after each repair (64 cells in run 4), so that
+only flavour swaps, which keep the width, stay on released cells.
+
+Run 4 placed and repaired the patch and routed 3,709 nets again::
+
+   After the patch, before repair
+   Corner slow: setup worst -24.7 ps, total -520.1 ps, hold worst 10.8 ps, total 0.0 ps
+   Repair: 64 released cells given back their width after setup repair
+   ECO: 3709 nets to route
+
+The detailed route started from 16,159 violations after its first pass,
+many more than the release's own ECO stage, because the new cells sit in
+filled rows among routed wires. It fell to 8,131 and 6,831 in the next two
+passes.

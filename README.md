@@ -16,21 +16,34 @@ fresh-clone run at commit 3dec400 (`runs/015-rebuild-3dec400.rst`):
 tables in orange, luma banks in green, cell density in blue, the M8 and
 M9 straps in red.
 
-**Status: signed off from a fresh clone; release 1.1.** One `make
-signoff` in a fresh clone of commit 3dec400, with an empty `build/`,
-rebuilt the design from synthesis to the hand-off views in 4 hours 50
-minutes and gave SIGNOFF PASS (`runs/015-rebuild-3dec400.rst`): 28
-checks passed, with the lock compared, and frozen, antenna, rebuilt,
-levels, faults and record not applicable. Every project check that the
-target runs passed on it, and each fault case failed as it must. Figures
-below come from that sign-off run (`runs/signoff.csv`) unless the row
-names another source. Commit 3dec400 is tagged `v1.1`.
+**Status: release 1.1 signed off from a fresh clone; revision 1.2 under
+way.** One `make signoff` in a fresh clone of commit 3dec400, with an
+empty `build/`, rebuilt the design from synthesis to the hand-off views
+and gave SIGNOFF PASS (`runs/015-rebuild-3dec400.rst`): 28 checks passed,
+with the lock compared, and frozen, antenna, rebuilt, levels, faults and
+record not applicable. Every project check that the target runs passed on
+it, and each fault case failed as it must. The same flow and RTL, rebuilt
+by `make` in one checkout and signed off at commit 0652413 with the
+present bench, give SIGNOFF PASS again (28 checks,
+`runs/019-mutant-draws.rst`).
+Revision 1.2, the frame geometry change without a core reset, is an ECO on
+that database (Release 1.2, below). It is not signed off yet.
+
+| Release | Commit | What it is | Record |
+|---|---|---|---|
+| 1.0 | 41bc2b2 | first sign-off, on a stage-by-stage clean rebuild | `runs/008-clean-rebuild.rst` |
+| 1.1 | 3dec400 | SIGNOFF PASS from a fresh clone; the frozen RTL and flow | `runs/015-rebuild-3dec400.rst` |
+| 1.2 | not released | frame geometry change as an ECO on release 1.1's database | `runs/018-geometry-function.rst`, `runs/020-geometry-eco.rst` |
+
+A fresh clone holds no tags, so releases are named by commit.
 
 ## Targets and results
 
 Every row comes from the fresh-clone run at commit 3dec400
-(`runs/015-rebuild-3dec400.rst`), except the mutant proofs, run at
-commit 1ce9d5c, and the first synthesis.
+(`runs/015-rebuild-3dec400.rst`), except the first synthesis and the
+bench rows (mutants, coverage, power and IR), which come from the
+sign-off of the same database with the present bench
+(`runs/019-mutant-draws.rst`, `runs/signoff.csv`).
 
 | Target | Limit | Result | Source |
 |---|---|---|---|
@@ -42,16 +55,16 @@ commit 1ce9d5c, and the first synthesis.
 | Outline | 1.4:1, fixed at RTL freeze, `die_area_um2` at most 37,728 um2 | 229.824 x 164.160 um (1.400), 37,728 um2 | sign-off goals, floorplan check |
 | Utilization | 53% | 52.3% (cells, taps and macros over the core) | `make check-final` |
 | SLVT share | at most 32% of cells | 21.9% of the cells | `make check-final` |
-| Static IR drop at 1.25 x power-virus power | 3% per rail | 1.50% (VDD 1.06%, VSS 1.20% at the power itself, against 2.4%) | sign-off ir and goals, `runs/016-ir-hot-spots.rst` |
-| Power on the power-virus run | -- | 75.4 mW, 46.8 mW of it in the SRAMs (estimate) | sign-off power |
+| Static IR drop at 1.25 x power-virus power | 3% per rail | 1.50% (1.4990%; VDD 1.06%, VSS 1.20% at the power itself, against 2.4%) | sign-off ir and goals, `runs/016-ir-hot-spots.rst` |
+| Power on the power-virus run | -- | 75.3 mW, 46.8 mW of it in the SRAMs (estimate) | sign-off power, `runs/017-power-virus-activity.rst` |
 | Clock slew, port skew | 60 ps at TT; 5% of the period | 37.2 ps at the worst clock pin; 30.2 ps on `core_clk` (limit 47.2 ps), 19.3 ps on `ctl_clk` at SS | sign-off clocks |
 | Clock tree targets | specification, Clocking | all met: insertion at most 330.5 ps, flop spread 62.9 ps (`core_clk`) and 28.0 ps (`ctl_clk`), SRAMs 25.9 to 120.1 ps ahead of the flops (window 0 to 160 ps), crossing skew 7.0 ps | `scripts/check_clocks.tcl` on the ECO's clock report |
 | SRAM clock taps | on the register tree, no clock gate below (specification, Clocking) | all 12 SRAMs pass, and the fault case fails | `scripts/check_clock_taps.tcl` in `make check-final` |
 | Slew, capacitance | Liberty's limits | no pin over | sign-off electrical |
 | Netlist against RTL and synthesis, structure, crossings | proved | pass | sign-off rtl, equiv, structure, crossings |
 | DRC, LVS, routing | no marker | pass | sign-off drc, lvs, routing |
-| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20; the four survivors proved equivalent (below) | sign-off mutants, `make mutant-equiv` |
-| Coverage | 90% lines and branches | 99.8% of lines, 99.1% of branches | sign-off coverage |
+| Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20; the four survivors proved equivalent (below); four further draws pass too | sign-off mutants, `make mutant-equiv`, `runs/019-mutant-draws.rst` |
+| Coverage | 90% lines and branches | 100% of lines, 99.3% of branches | sign-off coverage |
 | Bench on the netlists, MBIST included | pass | 24 of 24 (synthesized and final netlist) | sign-off gatesim |
 | Scan shift through every chain | pass | 16 of 16 chains agree with the stitching report, on the final netlist | `make scan-shift` |
 | No control output unknown after reset | pass | pass on RTL and on the final netlist in Icarus, and both checks fail on their faults | `make reset-x reset-x-final` and their `-fault` targets |
@@ -66,8 +79,7 @@ Liberty part of the macro power (36.0 mW).
 The four mutants that the sign-off counts as survivors were each proved
 equivalent to the original at `LANES=8` by `make mutant-equiv` (SymbiYosys,
 abc pdr, no depth bound, each assumption that a check relies on proved as
-a check of its own), on commit 1ce9d5c: 7 of 7 checks passed, and the
-fault case, a key bit inverted on a slot that is used, failed in one step.
+a check of its own).
 
 | Mutant | Change | Proof |
 |---|---|---|
@@ -75,6 +87,15 @@ fault case, a key bit inverted on a slot that is used, failed in one step.
 | 96 | a lane's pass bit when a pop meets a search start | `lane` miter, with the pop-clear rule of `search_ctl` and `match_array` proved apart |
 | 97 | a source buffer row written again while it fills | `sig_gen` miter, with the source path's order proved apart |
 | 102 | the signature captured in the cycle after the handshake | `search_ctl` miter, with the signature hold and the source path proved apart |
+
+Two further draws (`--seed 2`, `--seed 3`) left twelve survivors. Seven
+are now caught by bench cases, five are proved equivalent in the same
+target (3 of `--seed 2`, 5, 92, 104 and 105 of `--seed 3`), and one (100
+of `--seed 2`) cannot be reached by a bounded run. `make mutant-equiv`
+passed all 16 of its checks, and its fault case failed in one step. Two
+draws run once with no case written for them (`--seed 4`, `--seed 5`)
+pass the bars with 27 of 30 and 19 or 17 of 20. All of it is in
+`runs/019-mutant-draws.rst`.
 
 ## Open
 
@@ -105,22 +126,87 @@ fault case, a key bit inverted on a slot that is used, failed in one step.
   survivors, since it does not read the project's proofs. The proof
   behind 97 and 102 ran 624 to over 1,800 s on one thread, so it has a
   bound of one hour.
-- The frame-geometry rule: the map's slot tags carry one parity bit, so a
-  core reset is needed between frames of different `FRAME_SIZE` or
-  `FRAME_START` (interface specification, Registers). Revision 1.2 removes
-  the rule in hardware as an ECO on the released database: its RTL and
-  bench are patches in `eco/` that `make eco-source` applies to a copy in
-  `build/eco_geometry/`, checked by `signoff/tonatiuh_ibc_geometry.toml`
-  (`runs/018-geometry-function.rst`).
+- Mutant 100 of `--seed 2` (`u_vec_egress.vec_count[27]` stuck at 0)
+  shows only in `VEC_COUNT` after 2^27 results, about 7.8 x 10^9 cycles
+  or some 40 hours of simulation, against 40 s for the bench. It stays a
+  survivor.
+- Mutant 5 of `--seed 3` is proved equivalent only with `test_mode` at 0.
+  A `test_mode` pulse in mid-search would let it change a result, and the
+  interface gives no outcome for `test_mode` rising in functional
+  traffic, so no bench case can check it.
+- The draws with `--seed 4` and `--seed 5`, run once with no case written
+  for them, leave survivors 0, 4, 30 and 100, and 0, 3, 15, 97, 100 and
+  101 (`runs/019-mutant-draws.rst`). They are not yet answered.
+- The frame-geometry rule of release 1.1: the map's slot tags carry one
+  parity bit, so a core reset is needed between frames of different
+  `FRAME_SIZE` or `FRAME_START` (interface specification, Registers).
+  Revision 1.2 removes the rule in hardware (Release 1.2, below).
+- Revision 1.2 is not signed off. Its ECO run had not finished routing
+  (`runs/020-geometry-eco.rst`), so its database, views, project checks,
+  IR hot spots, `[frozen]` goals for cells added and nets routed again,
+  and the one fresh-clone `make signoff` of both releases side by side
+  are still to come.
+- The ECO copies 1,808 cells for a change of 8 flops, most of them the
+  cones of the palette's color table registers, which the move of the
+  frame-start hold's net does not right in the proof.
+- Two hand-made mutants of revision 1.2's changed lines survive the
+  patched bench (17 and 18 in `runs/018-geometry-function.rst`), with no
+  proof that they are redundant.
+- A memory-test request under an intra loop that waits for the
+  reconstruction port before taking a result locks up in both revisions.
+  The interface specification (Memory test) makes taking every result a
+  firmware rule, with no hardware change.
+- Register values outside their stated ranges can still stop a stream
+  until a core reset, in both revisions.
 - The ECO stage's detailed route stops on `[ERROR DRT-1231]` in some runs
   (`runs/011-release-rebuild.rst`). Since commit 5c69e7a it drops the
   wires of the named cell's nets and routes again, which got past the stop
   on that run's database (`runs/012-eco-route-retry.rst`); the run of
   3dec400 did not stop, so the retry has not run inside a full rebuild.
 
+## Release 1.2
+
+Revision 1.2 removes release 1.1's rule that the firmware must reset the
+core domain between frames of different geometry. Only the source stream
+samples `FRAME_SIZE` and `FRAME_START`, and the reconstruction stream
+takes each frame's geometry from it, so both streams place a frame's
+blocks alike whatever the register writes do. The source stream leads by
+at most one frame, and slot tags two frames old are dropped at the source
+frame start, so a stale tag never matches again. `ID` reads `0x1BC00102`.
+The specification (Frame geometry) and the interface specification give
+the rules, and `doc/design_review.rst` the review of the change (G1 to
+G7). The change adds 8 flops and no port, clock gate or asynchronous
+reset.
+
+It is made as an ECO on release 1.1's database, with release 1.1's RTL,
+flow, constraints and sign-off configuration left as they are. The RTL
+and bench change is in `eco/` as patches that `make eco-source` applies to
+a copy in `build/eco_geometry/`, and `signoff/tonatiuh_ibc_geometry.toml`
+signs it off with the same locked limits, a `[frozen]` table whose start
+is release 1.1's database, its own goals and a fault case that drops the
+stale-tag fix.
+
+| Check | Result | Record |
+|---|---|---|
+| Patched bench on release 1.1's RTL | fails in `frame_edge` on the width 2, 1, 2 sequence (and on the ID value) | `runs/018-geometry-function.rst` |
+| Patched bench on revision 1.2's RTL | 12 of 12 runs pass, 100% of lines and 99.3% of branches | `runs/018-geometry-function.rst` |
+| Fault case, stale-tag drop lost | caught by `frame_edge` | sign-off faults, `tests/cases/geometry_fault_tag_drop.patch` |
+| ECO on the routed database | not finished: see below | `runs/020-geometry-eco.rst` |
+
+The ECO's patch comes from the synthesis of the patched RTL: 8 new flops,
+1,808 combinational cells, 1,816 new nets and the loads of 11 released
+nets moved, against 2,763 cells when every changed cone is copied
+(`eco/netlist_diff.py`, `runs/020-geometry-eco.rst`). Its first three runs
+stopped before routing, on repair that widened released cells. The fourth
+placed and repaired the patch without moving a released cell and routed
+3,709 nets again. Its detailed route had not ended when this was
+written, so revision 1.2 has no database, sign-off or figures yet, and
+the `[frozen]` goals for cells added and nets routed again wait for its
+first clean run.
+
 ## Release 1.1
 
-Release 1.1 is commit 3dec400, tagged `v1.1`. One `make signoff` in a
+Release 1.1 is commit 3dec400. One `make signoff` in a
 fresh clone of it, with an empty `build/`, gave SIGNOFF PASS and every
 hand-off view and report (`runs/015-rebuild-3dec400.rst`). Its figures
 are that run's (`runs/signoff.csv`), and `runs/layout.png` is its final
@@ -137,7 +223,7 @@ run. Its `MANIFEST.txt` lists each file with the run and commit that made
 it. The integration notes (`doc/integration.rst`) describe each view and
 its limits.
 
-Release 1.0 (tag `v1.0`, commit 41bc2b2) was signed off on the clean
+Release 1.0 (commit 41bc2b2) was signed off on the clean
 rebuild's database (`runs/008-clean-rebuild.rst`), a stage-by-stage
 build, and its one fresh-clone run stopped in the ECO stage
 (`runs/011-release-rebuild.rst`).
@@ -162,17 +248,23 @@ make place         # floorplan, power grid, scan, placement and repair
 make final         # clock tree, routing, fill and the final database
 make eco           # ECO on the routed database, hold swaps after it, and the GDS
 make handoff       # GDS, LEF, setup and hold timing models for each corner, netlists, SPEF and SDC
-make signoff       # all of the above from a clean checkout, the project's own checks, the whole sign-off and the hand-off reports
+make signoff       # release 1.1 from a clean checkout, then its checks and sign-off beside revision 1.2's ECO, checks and sign-off
+make eco-source    # revision 1.2's RTL and bench: the patches in eco/ applied to a copy in build/eco_geometry/
+make eco-geometry  # revision 1.2: synthesis of the patched RTL, the ECO on release 1.1's database, its GDS and views
 make mutant-equiv  # formal equivalence of the surviving mutants, under an hour on one thread
 make virus-activity  # unit activity of the power-virus run against the specification's ceilings
 ```
 
-Results go to `build/tonatiuh_ibc/`, one database a stage. A stage reruns
-when the content of its inputs changes. On this machine, on 8 threads, `make signoff`
-takes about five hours: under three hours to the final database, an hour and a
-half of it in detailed routing, the ECO stage about 70 minutes, and the
-project's checks and the sign-off about 45 minutes
-(`runs/015-rebuild-3dec400.rst`).
+Results go to `build/tonatiuh_ibc/`, one database a stage, and revision
+1.2's to `build/tonatiuh_ibc_geometry/`. A stage reruns when the content
+of its inputs changes. On 8 threads, release 1.1 takes 2 hours 39 minutes
+from an empty `build/` to its final database on a machine that other
+bench, proof and synthesis jobs shared (this checkout, 37.5 minutes of it
+in the ECO stage and 61 in detailed routing), and the fresh-clone
+`make signoff` of `runs/015-rebuild-3dec400.rst` took 4 hours 50 minutes
+in all, on a machine shared for an hour. Its checks and sign-off took
+about 45 minutes there. The ECO of revision 1.2 and its sign-off run
+beside release 1.1's checks (`runs/020-geometry-eco.rst`).
 
 ## Layout of the repository
 
