@@ -105,7 +105,44 @@ Run 4 placed and repaired the patch and routed 3,709 nets again::
    Repair: 64 released cells given back their width after setup repair
    ECO: 3709 nets to route
 
-The detailed route started from 16,159 violations after its first pass,
-many more than the release's own ECO stage, because the new cells sit in
-filled rows among routed wires. It fell to 8,131 and 6,831 in the next two
-passes.
+The detailed route converged slowly:
+
+==========  ==========  ========
+Pass        Violations  Minutes
+==========  ==========  ========
+0           16,159      14.6
+1           8,131       13.1
+2           6,831       4.0
+3           6,186       22.2
+==========  ==========  ========
+
+After pass 3 the violations were spread over M2 to M7, most of them M2
+shorts and end-of-line keep-outs on M2 to M4::
+
+   Viol/Layer          M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+   CutSpcTbl            0      0      0    146      0    135      0     19      0      9      0
+   EOL                243      0    187      0    103      0     44      0      6      0      3
+   Metal Spacing      179      0    257      0     97      0     38      0      6      0      3
+   Short             1149     66    543     12    346      7     64      2     29      2      4
+   eolKeepOut         972      0    589      0    616      0    231      0     45      0      9
+   Total wire length = 569733 um.
+
+The wire length is 34,000 um (6%) above release 1.1's 535,619 um. The
+last pass kept about two of its eight threads busy (48:58 of CPU time in
+22:11), against seven in the first. The release's own ECO stage on the
+same database left 434 violations at 60% of its first pass in this
+checkout. The 1,808 new cells sit in the free sites nearest
+their neighbours, which in the palette and signature generator are
+scattered gaps between routed cells, so their pins are hard to reach on
+M2 and their nets cross the held wires of the rest.
+
+What was not done: run 4 had not ended its detailed route when this
+record was written, so there is no revision 1.2 database, extraction,
+sign-off or project check yet, and no measured cells added or nets routed
+again for the `[frozen]` goals. The next steps are to shrink the patch
+where the palette's color table cones are copied (74 of its cone ends
+came out wrong under the move of the frame-start hold, and why is not yet
+read), to place new cells where free rows are wide enough, and to read
+the router's report from the database after global route that the ECO
+stage now writes (``8_0_geometry_grt.odb``, commit d10bbda) before
+routing again.
