@@ -139,10 +139,14 @@ M2 and their nets cross the held wires of the rest.
 What was not done: run 4 had not ended its detailed route when this
 record was written, so there is no revision 1.2 database, extraction,
 sign-off or project check yet, and no measured cells added or nets routed
-again for the `[frozen]` goals. The next steps are to shrink the patch
-where the palette's color table cones are copied (74 of its cone ends
-came out wrong under the move of the frame-start hold, and why is not yet
-read), to place new cells where free rows are wide enough, and to read
+again for the `[frozen]` goals. A rerun of the difference with its proof's failures printed shows why
+the palette's cones are still copied: the moves broke four unchanged cone
+ends, bits 2 and 3 of the ``STATUS`` read path (``u_axil_regs.r_slot`` and
+``s_axil_rdata``), so the loads that reach them stay on the released nets,
+and that left 58 cone ends of the frame-start hold's move wrong, the
+color table's among them. A load cell that feeds both sides would have to
+be copied for one of them, which ``eco/netlist_diff.py`` does not yet do.
+The next steps are to shrink the patch that way, to place new cells where free rows are wide enough, and to read
 the router's report from the database after global route that the ECO
 stage now writes (``8_0_geometry_grt.odb``, commit d10bbda) before
 routing again.
