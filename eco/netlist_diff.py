@@ -913,7 +913,6 @@ def main():
             print(f"{len(idle)} moves make no cone end right and are dropped")
             continue
 
-        # Copy the changed cone ends that a move leaves wrong, and drop every move that breaks an unchanged one
         # Copy the changed cone ends that a move leaves wrong, and keep only the loads that break no unchanged one
         broken = wrong - set(changed)
         rectified -= wrong

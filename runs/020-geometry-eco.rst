@@ -114,7 +114,11 @@ Pass        Violations  Minutes
 1           8,131       13.1
 2           6,831       4.0
 3           6,186       22.2
+4           6,063       about 20
 ==========  ==========  ========
+
+Pass 4 took off only 2% of the violations, so run 4 was stopped by hand
+at the start of pass 5.
 
 After pass 3 the violations were spread over M2 to M7, most of them M2
 shorts and end-of-line keep-outs on M2 to M4::
@@ -136,8 +140,8 @@ their neighbours, which in the palette and signature generator are
 scattered gaps between routed cells, so their pins are hard to reach on
 M2 and their nets cross the held wires of the rest.
 
-What was not done: run 4 had not ended its detailed route when this
-record was written, so there is no revision 1.2 database, extraction,
+What was not done: run 4 was stopped in its detailed route, so there is
+no revision 1.2 database, extraction,
 sign-off or project check yet, and no measured cells added or nets routed
 again for the `[frozen]` goals. A rerun of the difference with its proof's failures printed shows why
 the palette's cones are still copied: the moves broke four unchanged cone

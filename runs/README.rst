@@ -37,8 +37,8 @@ Date        Commit   Stage reached        WNS       TNS       Hold            Ov
 2026-12-22  3dec400  sign-off, fresh      +5.9 ps   0         +3.7 ps at FF   0         0    76,259  10,186 um2 cells    015-rebuild-3dec400.rst
 2026-12-23  aeca813  function, rev. 1.2   --        --        --              --        --   --      --                  018-geometry-function.rst
 2026-12-23  0652413  sign-off, new bench  +5.9 ps   0         +3.7 ps at FF   0         0    76,259  10,186 um2 cells    019-mutant-draws.rst
-2026-12-23  6692686  ECO rev. 1.2, 1-3    --        --        --              --        --   --      --                  020-geometry-eco.rst
-2026-12-23  9711001  ECO rev. 1.2, 4      --        --        --              --        --   --      --                  020-geometry-eco.rst
+2026-12-23  6692686  ECO 1.2, runs 1-3    --        --        --              --        --   --      --                  020-geometry-eco.rst
+2026-12-23  9711001  ECO 1.2, route stop  --        --        --              --        --   --      --                  020-geometry-eco.rst
 ==========  =======  ===================  ========  ========  ==============  ========  ===  ======  ==================  =======================
 
 The bench and mutation runs that decided RTL changes are in

@@ -141,8 +141,9 @@ pass the bars with 27 of 30 and 19 or 17 of 20. All of it is in
   parity bit, so a core reset is needed between frames of different
   `FRAME_SIZE` or `FRAME_START` (interface specification, Registers).
   Revision 1.2 removes the rule in hardware (Release 1.2, below).
-- Revision 1.2 is not signed off. Its ECO run had not finished routing
-  (`runs/020-geometry-eco.rst`), so its database, views, project checks,
+- Revision 1.2 is not signed off. Its ECO run was stopped in a detailed
+  route that converged too slowly (`runs/020-geometry-eco.rst`), so its
+  database, views, project checks,
   IR hot spots, `[frozen]` goals for cells added and nets routed again,
   and the one fresh-clone `make signoff` of both releases side by side
   are still to come.
@@ -199,8 +200,9 @@ nets moved, against 2,763 cells when every changed cone is copied
 (`eco/netlist_diff.py`, `runs/020-geometry-eco.rst`). Its first three runs
 stopped before routing, on repair that widened released cells. The fourth
 placed and repaired the patch without moving a released cell and routed
-3,709 nets again. Its detailed route had not ended when this was
-written, so revision 1.2 has no database, sign-off or figures yet, and
+3,709 nets again, but its detailed route converged too slowly (16,159
+violations after the first pass, 6,063 after the fifth) and was stopped.
+Revision 1.2 therefore has no database, sign-off or figures yet, and
 the `[frozen]` goals for cells added and nets routed again wait for its
 first clean run.
 
