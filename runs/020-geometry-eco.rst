@@ -140,6 +140,21 @@ their neighbours, which in the palette and signature generator are
 scattered gaps between routed cells, so their pins are hard to reach on
 M2 and their nets cross the held wires of the rest.
 
+The two-stage ECO (commit d10bbda) then ran in a scratch folder with the
+same patch. ``eco/geometry.tcl`` placed, repaired and routed globally in 16
+minutes and wrote ``8_0_geometry_grt.odb``; after repair, on estimated
+wires for the new nets, setup stood at -12.8 ps at SS::
+
+   After repair
+   Corner slow: setup worst -12.8 ps, total -53.8 ps, hold worst 10.8 ps, total 0.0 ps
+   Corner fast: setup worst 177.4 ps, total 0.0 ps, hold worst 2.4 ps, total 0.0 ps
+
+``eco/geometry_route.tcl`` read that database, and its router took the
+768,522 saved guides and began as run 4 had (no violation at 10% of the
+first pass after 1:24). It was stopped there by hand, since it routes the
+same patch. Giving released cells their width back costs setup on the
+new paths, which the next patch must also win back.
+
 What was not done: run 4 was stopped in its detailed route, so there is
 no revision 1.2 database, extraction,
 sign-off or project check yet, and no measured cells added or nets routed
@@ -151,6 +166,5 @@ and that left 58 cone ends of the frame-start hold's move wrong, the
 color table's among them. A load cell that feeds both sides would have to
 be copied for one of them, which ``eco/netlist_diff.py`` does not yet do.
 The next steps are to shrink the patch that way, to place new cells where free rows are wide enough, and to read
-the router's report from the database after global route that the ECO
-stage now writes (``8_0_geometry_grt.odb``, commit d10bbda) before
-routing again.
+the router's report from the database after global route
+(``8_0_geometry_grt.odb``) before routing again.
