@@ -177,3 +177,20 @@ Not run
   ``python3 -m pytest model`` (11 passed) and ``model/gen_cases.py
   --check`` (all files match), since the model and the case files are
   unchanged.
+
+Bench patch rebased
+-------------------
+
+After the frame_edge cases for the map and height mutants landed
+(``019-mutant-draws.rst``), ``eco/geometry_tb.patch`` was rebased onto
+them (commit 0652413), so that the revision 1.2 run keeps those cases and
+adds its own. The rebased patched bench was run once more on release 1.1's
+RTL (a copy of ``build/eco_geometry/src`` with the locked ``rtl/``, sign-off
+``bench`` only). It fails in the same place::
+
+   fail run/test=frame_edge: BENCH FAIL: 12 errors, after: ERROR at edge 95187: block 281, frame 6 CTU (1,2)
+   block 1 at (72,128): result c37501fc (dx -4, dy 1, SAD 885, text); the model allows 40000000 (not found, text)
+
+and four other runs fail on the ``ID`` value alone. On revision 1.2's RTL
+all twelve runs pass, with 100% of lines and 99.3% of branches covered
+and 4.7 s of simulation.
