@@ -466,7 +466,7 @@ define run_geometry_stage
 	@mkdir -p $(GEOMETRY_DIR)/logs $(GEOMETRY_DIR)/reports
 	@echo "== $(2)"
 	@$(1) > $(GEOMETRY_DIR)/logs/$(2).log 2>&1 || { tail -40 $(GEOMETRY_DIR)/logs/$(2).log; echo "$(2) failed, see $(GEOMETRY_DIR)/logs/$(2).log"; exit 1; }
-	@grep -E '^(Patch|ECO|Scan|Repair|Change|Corner|Release|Revision|After|prediction|[0-9]+ (cone|of|released)|Wrote)' $(GEOMETRY_DIR)/logs/$(2).log || true
+	@grep -E '^(Patch|ECO|Scan|Repair|Change|Corner|Release|Revision|After|prediction|the moves|[0-9]+ (cone|of|released)|Wrote)' $(GEOMETRY_DIR)/logs/$(2).log || true
 endef
 
 .PHONY: eco-geometry signoff-release signoff-geometry reset-x-geometry

@@ -347,9 +347,23 @@ foreach inst $held {
 check_placement -verbose
 
 # Drop the wires of every net whose cells were added, resized or moved, or whose pins changed
+# A released cell that repair only gave another threshold-voltage flavour keeps its wires: ASAP7's flavours of a
+# cell have the same pin shapes and differ only in their implant layers.
+proc flavourless {master} {
+  regsub {_ASAP7_75t_(L|R|SL)$} $master {}
+}
+set flavour_swaps 0
 foreach inst [$block getInsts] {
   set name [$inst getName]
-  if {[dict exists $before $name] && [dict get $before $name] eq [list [[$inst getMaster] getName] [$inst getLocation]]} continue
+  if {[dict exists $before $name]} {
+    lassign [dict get $before $name] master location
+    if {$location eq [$inst getLocation] && [flavourless $master] eq [flavourless [[$inst getMaster] getName]]} {
+      if {$master ne [[$inst getMaster] getName]} {
+        incr flavour_swaps
+      }
+      continue
+    }
+  }
   foreach iterm [$inst getITerms] {
     touch [$iterm getNet]
   }
@@ -364,7 +378,7 @@ dict for {name flag} $touched {
   }
   incr rerouted
 }
-puts "ECO: $rerouted nets to route"
+puts "ECO: $rerouted nets to route; $flavour_swaps released cells changed flavour only and keep their wires"
 global_route -end_incremental
 
 # Keep the release's cells and the count of nets to route for the routing stage, and write the database
