@@ -489,22 +489,30 @@ $(GEOMETRY_DIR)/eco_patch.tcl: $(GEOMETRY_DIR)/eco_patch.key
 	  --lef $(ECO_LEFS) --liberty $(LOGIC_LIBERTY) --work $(GEOMETRY_DIR)/equiv --database-nets $(GEOMETRY_DIR)/database_nets.txt \
 	  --renames eco/geometry_renames.txt --rectify && mv $@.tmp $@,eco_patch)
 
-# The ECO on the routed database: the patch, placement, repair and global route, then the detailed route,
-# extraction, hold swaps and fill, a database each
-$(GEOMETRY_DIR)/8_0_geometry_grt.key: eco/geometry.tcl $(CORNER_COMMON) $(GEOMETRY_DIR)/eco_patch.tcl \
-    $(RELEASE_DIR)/7_1_hold.odb $(RELEASE_DIR)/7_1_hold.spef $(RELEASE_DIR)/reports/scan_chains_cts.txt FORCE
+# The ECO on the routed database, a database each: the patch, placement, repair and global route; the detailed
+# route of the changed nets and their extraction; timing repair on the extracted wires, hold swaps and fill
+$(GEOMETRY_DIR)/8_0_geometry_grt.key: eco/geometry.tcl eco/geometry_common.tcl eco/spef_without.py $(CORNER_COMMON) \
+    $(GEOMETRY_DIR)/eco_patch.tcl $(RELEASE_DIR)/7_1_hold.odb $(RELEASE_DIR)/7_1_hold.spef \
+    $(RELEASE_DIR)/reports/scan_chains_cts.txt FORCE
 	$(call write_key)
 
 $(GEOMETRY_DIR)/8_0_geometry_grt.odb: $(GEOMETRY_DIR)/8_0_geometry_grt.key
 	$(call run_geometry_stage,BUILD_DIR=$(GEOMETRY_DIR) RELEASE_DIR=$(RELEASE_DIR) ECO_PATCH=$(GEOMETRY_DIR)/eco_patch.tcl \
 	  $(OPENROAD) eco/geometry.tcl,8_0_geometry_grt)
 
-$(GEOMETRY_DIR)/8_geometry.key: eco/geometry_route.tcl flow/hold_swap.tcl scripts/clock_report.tcl $(CORNER_COMMON) \
+$(GEOMETRY_DIR)/8_1_geometry_route.key: eco/geometry_route.tcl eco/geometry_common.tcl $(CORNER_COMMON) \
     $(GEOMETRY_DIR)/8_0_geometry_grt.odb FORCE
 	$(call write_key)
 
+$(GEOMETRY_DIR)/8_1_geometry_route.odb: $(GEOMETRY_DIR)/8_1_geometry_route.key
+	$(call run_geometry_stage,BUILD_DIR=$(GEOMETRY_DIR) $(OPENROAD) eco/geometry_route.tcl,8_1_geometry_route)
+
+$(GEOMETRY_DIR)/8_geometry.key: eco/geometry_repair.tcl eco/geometry_common.tcl flow/hold_swap.tcl scripts/clock_report.tcl \
+    $(CORNER_COMMON) $(GEOMETRY_DIR)/8_1_geometry_route.odb FORCE
+	$(call write_key)
+
 $(GEOMETRY_DIR)/8_geometry.odb: $(GEOMETRY_DIR)/8_geometry.key
-	$(call run_geometry_stage,BUILD_DIR=$(GEOMETRY_DIR) $(OPENROAD) eco/geometry_route.tcl,8_geometry)
+	$(call run_geometry_stage,BUILD_DIR=$(GEOMETRY_DIR) $(OPENROAD) eco/geometry_repair.tcl,8_geometry)
 
 # Revision 1.2's database, GDS and hand-off views
 GEOMETRY_MAKE = $(MAKE) BUILD_DIR=$(GEOMETRY_DIR) FINAL_STAGE=8_geometry -o $(GEOMETRY_DIR)/8_geometry.odb

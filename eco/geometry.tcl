@@ -1,6 +1,7 @@
 # tonatiuh_ibc revision 1.2 ECO on the released database: patch, placement, repair and global route
 source [file join [file dirname [file normalize [info script]]] .. flow library.tcl]
 source $flow_dir/corners.tcl
+source [file join [file dirname [file normalize [info script]]] geometry_common.tcl]
 set release_dir $::env(RELEASE_DIR)
 
 # Read the released database with its extracted wires
@@ -294,6 +295,53 @@ foreach pass {1 2 3} {
     $inst setPlacementStatus PLACED
   }
 }
+
+# Drive the new loads of a released net from a buffer beside its driver where they lie far from it
+# The released driver then sees one buffer input more, and the new wire hangs on a cell that repair may size
+# freely, since repair must give released cells their width back.
+set isolation_distance [expr {20 * [$block getDbUnitsPerMicron]}]
+set new_names {}
+foreach inst $new_insts {
+  dict set new_names [$inst getName] 1
+}
+set isolated 0
+set buffer_master [[ord::get_db] findMaster BUFx4f_ASAP7_75t_R]
+foreach net [$block getNets] {
+  if {[string match eco_geometry_* [$net getName]] || [$net getSigType] in {POWER GROUND CLOCK}} continue
+  set driver [$net getFirstOutput]
+  if {$driver eq "NULL" || [dict exists $new_names [[$driver getInst] getName]]} continue
+  set new_loads {}
+  set far 0
+  lassign [[$driver getInst] getLocation] driver_x driver_y
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![dict exists $new_names [$inst getName]] || [$iterm isOutputSignal]} continue
+    if {[[$iterm getMTerm] getName] in {CLK SE SI}} continue
+    lappend new_loads $iterm
+    lassign [$inst getLocation] x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $isolation_distance} {
+      set far 1
+    }
+  }
+  if {!$far} continue
+  set buffer [odb::dbInst_create $block $buffer_master eco_geometry_isolation_$isolated]
+  set output [odb::dbNet_create $block eco_geometry_isolation_net_$isolated]
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $output
+  foreach iterm $new_loads {
+    $iterm disconnect
+    $iterm connect $output
+  }
+  $buffer setLocation $driver_x $driver_y
+  $buffer setPlacementStatus PLACED
+  touch $net
+  touch $output
+  lappend new_insts $buffer
+  lappend added_cells $buffer
+  incr isolated
+}
+puts "ECO: $isolated isolation buffers drive the new loads of released nets that lie over 20 um from their driver"
+
 set held {}
 foreach inst [$block getInsts] {
   if {[dict exists $before [$inst getName]] && [$inst getPlacementStatus] eq "PLACED"} {
@@ -308,36 +356,37 @@ foreach inst $held {
 check_placement -verbose
 
 # Repair the new nets and the paths through them
-# Released paths keep their extracted wires; only the new nets are estimated from placement.
+# Released nets keep their extracted wires. Every net whose pins changed, and every new net, is estimated from
+# placement: its section is left out of the release's SPEF, which would otherwise give a released net that gained
+# far loads its old, short wire.
+foreach inst $new_insts {
+  foreach iterm [$inst getITerms] {
+    touch [$iterm getNet]
+  }
+}
+set channel [open $build_dir/reports/geometry_estimated_nets.txt w]
+puts $channel [join [dict keys $touched] \n]
+close $channel
+exec python3 [file join [file dirname [file normalize [info script]]] spef_without.py] $release_dir/7_1_hold.spef \
+  $build_dir/reports/geometry_estimated_nets.txt $build_dir/geometry_untouched.spef >@ stdout
 estimate_parasitics -placement
 foreach corner {slow fast} {
-  read_spef -corner $corner $release_dir/7_1_hold.spef
+  read_spef -corner $corner $build_dir/geometry_untouched.spef
 }
+file delete $build_dir/geometry_untouched.spef
 puts "After the patch, before repair"
 report_corners
-# Repair the new paths, then give back its size to every released cell that repair made wider or narrower
-# A wider released cell would overlap its held neighbour, so only flavour swaps, which keep the width, stay.
-proc restore_widths {} {
-  set restored 0
-  foreach inst $::held {
-    set master [lindex [dict get $::before [$inst getName]] 0]
-    set original [[ord::get_db] findMaster $master]
-    if {[[$inst getMaster] getWidth] != [$original getWidth]} {
-      $inst swapMaster $original
-      incr restored
-    }
-  }
-  return $restored
-}
+# Repair the new paths, then give back its size to every released cell that repair made wider where it would
+# overlap its held neighbour (restore_widths, eco/geometry_common.tcl); flavour swaps keep the width and stay.
 
 foreach inst $held {
   $inst setPlacementStatus LOCKED
 }
 repair_design -slew_margin 20
 repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
-puts "Repair: [restore_widths] released cells given back their width after setup repair"
+puts "Repair: [format {%d released cells given back their width, %d widened in free sites} {*}[restore_widths $held $before]] after setup repair"
 repair_timing -hold -hold_margin 2
-puts "Repair: [restore_widths] released cells given back their width after hold repair"
+puts "Repair: [format {%d released cells given back their width, %d widened in free sites} {*}[restore_widths $held $before]] after hold repair"
 puts "After repair"
 report_corners
 detailed_placement
@@ -369,6 +418,7 @@ foreach inst [$block getInsts] {
   }
 }
 set rerouted 0
+set routed_names {}
 dict for {name flag} $touched {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
@@ -376,6 +426,7 @@ dict for {name flag} $touched {
   if {$wire ne "NULL"} {
     odb::dbWire_destroy $wire
   }
+  lappend routed_names $name
   incr rerouted
 }
 puts "ECO: $rerouted nets to route; $flavour_swaps released cells changed flavour only and keep their wires"
@@ -388,6 +439,6 @@ dict for {name entry} $before {
 }
 close $channel
 set channel [open $build_dir/reports/geometry_rerouted.txt w]
-puts $channel $rerouted
+puts $channel [join [lsort $routed_names] \n]
 close $channel
 write_stage 8_0_geometry_grt.odb

@@ -1,0 +1,145 @@
+# tonatiuh_ibc revision 1.2 ECO: timing repair on the extracted wires, hold swaps and fill
+source [file join [file dirname [file normalize [info script]]] .. flow library.tcl]
+source $flow_dir/corners.tcl
+source $flow_dir/hold_swap.tcl
+source [file join [file dirname [file normalize [info script]]] geometry_common.tcl]
+source [file join [file dirname $flow_dir] scripts clock_report.tcl]
+set stage 8_geometry
+read_stage_corners 8_1_geometry_route.odb
+set ::clock_tree_built 1
+read_constraints
+set block [ord::get_db_block]
+foreach corner {slow fast} {
+  read_spef -corner $corner $build_dir/8_1_geometry_route.spef
+}
+puts "After routing"
+report_corners
+
+# Read the release's cells and the count of nets that the first stage dropped
+set before {}
+set channel [open $build_dir/reports/geometry_release_cells.txt]
+foreach line [split [string trimright [read $channel] \n] \n] {
+  dict set before [lindex $line 0] [lrange $line 1 2]
+}
+close $channel
+set channel [open $build_dir/reports/geometry_rerouted.txt]
+set rerouted_names {}
+foreach name [split [string trim [read $channel]] \n] {
+  dict set rerouted_names $name 1
+}
+close $channel
+set rerouted [dict size $rerouted_names]
+
+# Repair what the extracted wires show, and route the changed nets again, in at most two rounds
+# Released cells stay in place: they are held while new cells and repair's buffers are legalized, and a released
+# cell that repair widened gets its width back where it would overlap a neighbour (restore_widths).
+set held {}
+foreach inst [$block getInsts] {
+  if {[dict exists $before [$inst getName]]} {
+    lappend held $inst
+  }
+}
+set repaired 0
+for {set round 1} {$round <= 2} {incr round} {
+  lassign [slacks] setup hold
+  if {$setup >= 0 && $hold >= 0} break
+  puts [format "Repair round %d: setup %.1f ps at slow, hold %.1f ps at fast" $round [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
+  set repaired 1
+  set current {}
+  foreach inst [$block getInsts] {
+    dict set current [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation]]
+  }
+  remove_fillers
+  global_route -start_incremental
+  foreach inst $held {
+    $inst setPlacementStatus LOCKED
+  }
+  repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+  puts "Repair: [format {%d released cells given back their width, %d widened in free sites} {*}[restore_widths $held $before]] after setup repair"
+  repair_timing -hold -hold_margin 2
+  puts "Repair: [format {%d released cells given back their width, %d widened in free sites} {*}[restore_widths $held $before]] after hold repair"
+  detailed_placement
+  foreach inst $held {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+  set changed {}
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $current $name]} {
+      lassign [dict get $current $name] master location
+      if {$location eq [$inst getLocation] && [flavourless $master] eq [flavourless [[$inst getMaster] getName]]} continue
+    }
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} continue
+      dict set changed [$net getName] $net
+    }
+  }
+  dict for {name net} $changed {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    if {![dict exists $rerouted_names $name]} {
+      dict set rerouted_names $name 1
+      incr rerouted
+    }
+  }
+  puts "ECO: repair round $round routes [dict size $changed] nets again"
+  global_route -end_incremental
+  route_and_extract
+  puts "After repair round $round"
+  report_corners
+}
+
+# Without a repair round, the routed wires are the final ones
+if {!$repaired} {
+  file copy -force $build_dir/8_1_geometry_route.spef $build_dir/$stage.spef
+}
+
+# Swap the launching flops of hold misses that the routing left, fill the rows and connect the supplies
+swap_hold_launchers
+fill_rows
+check_placement -verbose
+global_connect
+check_supplies
+puts "Revision 1.2"
+report_corners
+
+# Count the change against the release
+set counts {added 0 removed 0 resized 0 moved 0}
+set present {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[string match FILLER* [[$inst getMaster] getName]]} continue
+  dict set present $name 1
+  if {![dict exists $before $name]} {
+    dict incr counts added
+    continue
+  }
+  lassign [dict get $before $name] master location
+  if {$master ne [[$inst getMaster] getName]} {
+    dict incr counts resized
+  }
+  if {$location ne [$inst getLocation]} {
+    dict incr counts moved
+  }
+}
+dict for {name entry} $before {
+  if {![string match FILLER* [lindex $entry 0]] && ![dict exists $present $name]} {
+    dict incr counts removed
+  }
+}
+puts [format "Change: %d cells added, %d removed, %d resized, %d moved, %d nets routed again" \
+  {*}[dict values $counts] $rerouted]
+
+# Write the database, its DEF, and the reports that the checks read
+write_def $build_dir/$stage.def
+write_stage $stage.odb
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $build_dir/reports/${stage}_electrical.rpt
+report_checks -scenes slow -path_delay max -group_path_count 5 -format full_clock_expanded -digits 1 \
+  > $build_dir/reports/${stage}_setup.rpt
+report_checks -scenes fast -path_delay min -group_path_count 5 -format full_clock_expanded -digits 1 \
+  > $build_dir/reports/${stage}_hold.rpt
+clock_report $build_dir/reports/eco_clock.txt
