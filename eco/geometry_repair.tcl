@@ -9,8 +9,9 @@ read_stage_corners 8_1_geometry_route.odb
 set ::clock_tree_built 1
 read_constraints
 set block [ord::get_db_block]
+set spef_file 8_1_geometry_route.spef
 foreach corner {slow fast} {
-  read_spef -corner $corner $build_dir/8_1_geometry_route.spef
+  read_spef -corner $corner $build_dir/$spef_file
 }
 puts "After routing"
 report_corners
@@ -30,7 +31,7 @@ foreach name [split [string trim [read $channel]] \n] {
 close $channel
 set rerouted [dict size $rerouted_names]
 
-# Repair what the extracted wires show, and route the changed nets again, in at most two rounds
+# Repair what the extracted wires show, and route the changed nets again, in at most ECO_REPAIR_ROUNDS rounds
 # Released cells stay in place: they are held while new cells and repair's buffers are legalized, and a released
 # cell that repair widened gets its width back where it would overlap a neighbour (restore_widths).
 set held {}
@@ -39,8 +40,10 @@ foreach inst [$block getInsts] {
     lappend held $inst
   }
 }
+# ECO_REPAIR_ROUNDS sets the number of rounds (2 by default; 0 writes the routed database as it is, for a probe)
+set repair_rounds [expr {[info exists ::env(ECO_REPAIR_ROUNDS)] ? $::env(ECO_REPAIR_ROUNDS) : 2}]
 set repaired 0
-for {set round 1} {$round <= 2} {incr round} {
+for {set round 1} {$round <= $repair_rounds} {incr round} {
   lassign [slacks] setup hold
   if {$setup >= 0 && $hold >= 0} break
   puts [format "Repair round %d: setup %.1f ps at slow, hold %.1f ps at fast" $round [expr {$setup * 1e12}] [expr {$hold * 1e12}]]
@@ -51,10 +54,17 @@ for {set round 1} {$round <= 2} {incr round} {
   }
   remove_fillers
   global_route -start_incremental
+
+  # Repair sizes and swaps flavours only, as the release's ECO stage does: buffering on the routed database
+  # stopped on a net whose global route it could not rebuild (RSZ-0074), with either estimate of the changed nets.
+  estimate_parasitics -placement
+  foreach corner {slow fast} {
+    read_spef -corner $corner $build_dir/$spef_file
+  }
   foreach inst $held {
     $inst setPlacementStatus LOCKED
   }
-  repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffer_removal -skip_pin_swap
+  repair_timing -setup -setup_margin 5 -skip_gate_cloning -skip_buffering -skip_buffer_removal -skip_pin_swap
   puts "Repair: [format {%d released cells given back their width, %d widened in free sites} {*}[restore_widths $held $before]] after setup repair"
   repair_timing -hold -hold_margin 2
   puts "Repair: [format {%d released cells given back their width, %d widened in free sites} {*}[restore_widths $held $before]] after hold repair"
@@ -89,6 +99,7 @@ for {set round 1} {$round <= 2} {incr round} {
   puts "ECO: repair round $round routes [dict size $changed] nets again"
   global_route -end_incremental
   route_and_extract
+  set spef_file $stage.spef
   puts "After repair round $round"
   report_corners
 }

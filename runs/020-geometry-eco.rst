@@ -168,3 +168,95 @@ be copied for one of them, which ``eco/netlist_diff.py`` does not yet do.
 The next steps are to shrink the patch that way, to place new cells where free rows are wide enough, and to read
 the router's report from the database after global route
 (``8_0_geometry_grt.odb``) before routing again.
+
+Runs 5 to 7: a smaller patch, faithful parasitics, a repair stage
+------------------------------------------------------------------
+
+The patch (commit b625ae9). ABC's ``fraig`` ran at its default of 100
+backtracks for each SAT call, at which the palette's color compare logic
+stayed unproved in large cuts, so pairs that are equal counted as
+different: one pair, ``u_palette.colors[7][3]``, whose merged cone held no
+change at all, was reported broken. At 20,000 backtracks the first
+comparison finds 656 changed cone ends (661 before), and the moves are now
+judged by the proof of every cone end that they reach: a move that leaves
+more of its changed ends wrong than right is dropped, a moved load that
+breaks an unchanged end splits the released cells that both kinds of end
+share (``split_shared``), and changed ends that stay wrong are copied.
+From ``make`` in this checkout (``eco_patch`` stage)::
+
+   4654 of 4796 pairs proved equal, 142 not
+   656 cone ends differ, 8 registers are new
+   17 released nets take new values, which make 620 of 656 changed cone ends right in simulation
+     round 0: 17 moves, ...; 496 changed cone ends right, 126 wrong, 100 unchanged ones broken
+     6 moves leave more cone ends wrong than right and are dropped: _000919_ _001056_ _030114_ _036414_ _036514_ _062122_
+     round 1: 11 moves, ...; 598 changed cone ends right, 22 wrong, 0 unchanged ones broken
+   the moves make 598 of 656 changed cone ends right, proved
+   prediction: 388 combinational cells and 8 registers added (0 of them copies of released cells), 396 new nets,
+   309 released nets gain loads, 50 released cone ends reconnected, the loads of 11 released nets moved
+
+So the prediction is 396 cells and at most 396 + 309 + 50 + 11 = 766 nets
+routed again, against 1,816 cells and 3,430 nets before. The frame-start
+hold's move now rights the whole palette; the 22 ends still copied are
+``STATUS`` bits 0 and 1, the memory test's state, 14 map tags and two
+skid-buffer ends. No split was needed in the final round, so
+``split_shared`` made no copy in this patch; in the rounds of a trial at
+100 backtracks it made 44.
+
+Run 5 (same commit): stage A placed and repaired the patch and routed 810
+nets again; a released cell that repair only gave another threshold
+flavour keeps its wires (ASAP7's flavours have the same pin shapes), 21 of
+them. The detailed route converged: 2,348, 315, 287, 29 and 0 violations
+in passes 0 to 4 (pass 0 10 minutes, pass 1 10 minutes, the rest under 2).
+But setup after extraction was -165.4 ps at SS (total -11,087 ps)::
+
+   Change: 441 cells added, 0 removed, 21 resized, 0 moved, 810 nets routed again
+   Corner slow: setup worst -165.4 ps, total -11086.9 ps, hold worst 10.7 ps, total 0.0 ps
+
+The worst paths ran from ``u_mbist.state[2]`` through the released
+``INVx1`` ``_093521_`` (net ``mbist_hold``, 206.6 ps) to new cells up to
+140 um away in the ingress logic and back to the memory test. Stage A had
+estimated only the new nets: it read the release's SPEF after estimating,
+which gave every released net that gained loads its old short wire, so
+its repair saw none of this.
+
+Run 6 (commit 7657979, a trial of its first two changes): the changed
+nets' sections are left out of the release's SPEF (``eco/spef_without.py``),
+and a released net whose new loads lie over 20 um from its driver feeds
+them through an isolation buffer beside the driver (48 of them). Setup in
+stage A then read -276.8 ps before repair (the resizer's table) and -43.5
+ps after it. The route converged again (3,240, 333, 291, 16, 0) and
+extraction gave::
+
+   Change: 487 cells added, 0 removed, 89 resized, 0 moved, 856 nets routed again
+   Corner slow: setup worst -34.3 ps, total -210.3 ps, hold worst 10.7 ps, total 0.0 ps
+   Corner fast: setup worst 176.3 ps, total 0.0 ps, hold worst 2.3 ps, total 0.0 ps
+
+Run 7 (commit 7657979 with ``make``): the same stage A (868 nets routed
+again, 4 released cells widened in free sites), the route stage alone
+(3,292, 319, 287, 13, 0 violations; 23.5 minutes) writing
+``8_1_geometry_route.odb`` at -34.0 ps, total -109.5 ps, on 37 endpoints,
+all from ``u_rec_ingress.port_valid`` to ``u_sad_check`` through released
+cells. Against the release the path arrives 43 ps later: it now runs
+through another branch (``_096685_``, ``_097230_``, ``_097331_``), whose
+nets ``_034580_`` and ``_034639_`` gained two new loads each and
+``_034561_`` an isolation buffer, and the wire from ``_097344_`` to
+``_097364_`` takes 28.9 ps. The repair stage (``eco/geometry_repair.tcl``)
+then stopped twice: with buffering allowed, ``repair_timing`` failed on a
+net whose global route it could not rebuild::
+
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin '_097364_/Y' and net '_034672_' at grid (215745, 98325): found route to 1 pins, expected 2
+
+with either estimate of the changed nets, and with sizing and flavour
+swaps only (as the release's ECO stage does) it reached -33.3 ps and was
+stopped by hand in its route, since that could not close the path.
+
+What was not done: there is still no revision 1.2 database with setup
+met, so no sign-off, project check, IR hot-spot list, measured
+``[frozen]`` figures for the goals, or fresh-clone run. A routed database
+was written by the repair stage with no round (``ECO_REPAIR_ROUNDS=0``) for
+a probe of the other checks; it is not a candidate for release. Next: keep
+the new loads off released critical paths (an isolation buffer on every
+released net with new loads on a path with under 5 ps of slack, not only
+the far ones, and placing the new cells that read them away from the
+critical nets), and buffer in the repair stage by the ECO's own inserted
+buffers rather than the resizer's, which needs global routes.

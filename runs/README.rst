@@ -39,6 +39,8 @@ Date        Commit   Stage reached        WNS       TNS       Hold            Ov
 2026-12-23  0652413  sign-off, new bench  +5.9 ps   0         +3.7 ps at FF   0         0    76,259  10,186 um2 cells    019-mutant-draws.rst
 2026-12-23  6692686  ECO 1.2, runs 1-3    --        --        --              --        --   --      --                  020-geometry-eco.rst
 2026-12-23  9711001  ECO 1.2, route stop  --        --        --              --        --   --      --                  020-geometry-eco.rst
+2026-12-23  b625ae9  ECO 1.2, run 5       -165 ps   -11.1 ns  +2.4 ps at FF   --        0    --      --                  020-geometry-eco.rst
+2026-12-23  7657979  ECO 1.2, run 7       -34.0 ps  -110 ps   +2.3 ps at FF   --        0    --      --                  020-geometry-eco.rst
 ==========  =======  ===================  ========  ========  ==============  ========  ===  ======  ==================  =======================
 
 The bench and mutation runs that decided RTL changes are in

@@ -141,15 +141,16 @@ pass the bars with 27 of 30 and 19 or 17 of 20. All of it is in
   parity bit, so a core reset is needed between frames of different
   `FRAME_SIZE` or `FRAME_START` (interface specification, Registers).
   Revision 1.2 removes the rule in hardware (Release 1.2, below).
-- Revision 1.2 is not signed off. Its ECO run was stopped in a detailed
-  route that converged too slowly (`runs/020-geometry-eco.rst`), so its
-  database, views, project checks,
-  IR hot spots, `[frozen]` goals for cells added and nets routed again,
-  and the one fresh-clone `make signoff` of both releases side by side
-  are still to come.
-- The ECO copies 1,808 cells for a change of 8 flops, most of them the
-  cones of the palette's color table registers, which the move of the
-  frame-start hold's net does not right in the proof.
+- Revision 1.2 is not signed off. Its ECO now routes clean but misses
+  setup by 34 ps at SS on 37 released paths from
+  `u_rec_ingress.port_valid` to `u_sad_check`, which the ECO's new loads
+  and rerouted wires slowed by 43 ps; the repair stage did not close them
+  (`runs/020-geometry-eco.rst`, runs 5 to 7). So its sign-off, project
+  checks, IR hot spots, `[frozen]` goals for cells added and nets routed
+  again, and the one fresh-clone `make signoff` of both releases side by
+  side are still to come.
+- The repair stage's buffering stops on `[ERROR RSZ-0074]` on the routed
+  database, so it sizes and swaps flavours only.
 - Two hand-made mutants of revision 1.2's changed lines survive the
   patched bench (17 and 18 in `runs/018-geometry-function.rst`), with no
   proof that they are redundant.
@@ -192,19 +193,29 @@ stale-tag fix.
 | Patched bench on release 1.1's RTL | fails in `frame_edge` on the width 2, 1, 2 sequence (and on the ID value) | `runs/018-geometry-function.rst` |
 | Patched bench on revision 1.2's RTL | 12 of 12 runs pass, 100% of lines and 99.3% of branches | `runs/018-geometry-function.rst` |
 | Fault case, stale-tag drop lost | caught by `frame_edge` | sign-off faults, `tests/cases/geometry_fault_tag_drop.patch` |
-| ECO on the routed database | not finished: see below | `runs/020-geometry-eco.rst` |
+| ECO on the routed database | routes clean, setup -34.0 ps at SS: not closed | `runs/020-geometry-eco.rst` |
 
-The ECO's patch comes from the synthesis of the patched RTL: 8 new flops,
-1,808 combinational cells, 1,816 new nets and the loads of 11 released
-nets moved, against 2,763 cells when every changed cone is copied
-(`eco/netlist_diff.py`, `runs/020-geometry-eco.rst`). Its first three runs
-stopped before routing, on repair that widened released cells. The fourth
-placed and repaired the patch without moving a released cell and routed
-3,709 nets again, but its detailed route converged too slowly (16,159
-violations after the first pass, 6,063 after the fifth) and was stopped.
-Revision 1.2 therefore has no database, sign-off or figures yet, and
-the `[frozen]` goals for cells added and nets routed again wait for its
-first clean run.
+The ECO's patch comes from the synthesis of the patched RTL
+(`eco/netlist_diff.py`): 8 new flops, 388 combinational cells, 396 new
+nets, 309 released nets that gain loads and the loads of 11 released nets
+moved to new versions, each move proved on every cone end that it reaches
+(`runs/020-geometry-eco.rst`, commit b625ae9). The first patch had 1,808
+cells, because ABC's proofs at their default effort left equal cones
+unproved. `make eco-geometry` runs three stages on release 1.1's
+database, a database each: `eco/geometry.tcl` adds the cells with every
+released cell held, repairs and routes globally; `eco/geometry_route.tcl`
+routes the changed nets and extracts them; `eco/geometry_repair.tcl`
+repairs on the extracted wires, swaps hold launchers and fills.
+
+| ECO figure (run 7, commit 7657979) | Result |
+|---|---|
+| Cells added (flow's count) | 487 with isolation buffers, 0 released cells moved |
+| Nets routed again (flow's count) | 868 |
+| Detailed route | 0 violations after 5 passes, 23.5 minutes |
+| Setup at SS after extraction | -34.0 ps, total -109.5 ps (release 1.1: +5.9 ps) |
+| Hold at FF after extraction | +2.3 ps |
+
+Setup is not met, so revision 1.2 has no sign-off or release figures yet.
 
 ## Release 1.1
 
