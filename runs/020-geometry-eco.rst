@@ -260,3 +260,19 @@ released net with new loads on a path with under 5 ps of slack, not only
 the far ones, and placing the new cells that read them away from the
 critical nets), and buffer in the repair stage by the ECO's own inserted
 buffers rather than the resizer's, which needs global routes.
+
+A probe of the ``[frozen]`` check on that routed database (no repair
+round), ``signoff run signoff/tonatiuh_ibc_geometry.toml --only frozen
+--out build/signoff_probe_frozen -j 4`` at commit 8eab8c5, passed its 7
+items in 154 s (the clock tree's ``except`` allowed 8 changes) and gave::
+
+   cells_added 487, cells_removed 0, cells_resized 93, cells_moved 0, nets_rerouted 52625
+
+The flow counted 868 nets whose wires it dropped; the sign-off finds the
+wires of 52,625 nets changed, so the router rewrote far more than the
+nets that it was given. Why was not looked into: its passes from the
+fourth on may rip up any net near a violation, and the comparison may
+count a net whose shapes were rewritten unchanged. This figure is the
+measured one against the prediction of at most 766, and the goal waits
+for a database with setup met. It is a probe, not a sign-off (``SIGNOFF
+PARTIAL``).
