@@ -521,20 +521,20 @@ $(GEOMETRY_DIR)/8_0_geometry_grt.odb: $(GEOMETRY_DIR)/8_0_geometry_grt.key
 	  $(OPENROAD) eco/geometry.tcl,8_0_geometry_grt)
 
 $(GEOMETRY_DIR)/8_1_geometry_route.key: eco/geometry_route.tcl eco/geometry_held.tcl eco/geometry_held_route.tcl \
-    eco/geometry_extract.tcl eco/held_wires.py $(CORNER_COMMON) $(GEOMETRY_DIR)/8_0_geometry_grt.odb $(RELEASE_DIR)/7_1_hold.odb FORCE
+    eco/geometry_extract.tcl eco/geometry_check.tcl eco/held_wires.py eco/routing_markers.py $(CORNER_COMMON) $(GEOMETRY_DIR)/8_0_geometry_grt.odb $(RELEASE_DIR)/7_1_hold.odb FORCE
 	$(call write_key)
 
 $(GEOMETRY_DIR)/8_1_geometry_route.odb: $(GEOMETRY_DIR)/8_1_geometry_route.key
 	$(call run_geometry_stage,BUILD_DIR=$(GEOMETRY_DIR) RELEASE_DIR=$(RELEASE_DIR) $(OPENROAD) eco/geometry_route.tcl,8_1_geometry_route)
 
 $(GEOMETRY_DIR)/8_geometry.key: eco/geometry_repair.tcl eco/geometry_common.tcl eco/geometry_held.tcl \
-    eco/geometry_held_route.tcl eco/geometry_extract.tcl eco/held_wires.py \
-    flow/hold_swap.tcl scripts/clock_report.tcl \
-    $(CORNER_COMMON) $(GEOMETRY_DIR)/8_1_geometry_route.odb FORCE
+    eco/geometry_held_route.tcl eco/geometry_extract.tcl eco/geometry_check.tcl eco/held_wires.py \
+    eco/routing_markers.py flow/hold_swap.tcl scripts/clock_report.tcl \
+    $(CORNER_COMMON) $(GEOMETRY_DIR)/8_1_geometry_route.odb $(RELEASE_DIR)/7_1_hold.odb FORCE
 	$(call write_key)
 
 $(GEOMETRY_DIR)/8_geometry.odb: $(GEOMETRY_DIR)/8_geometry.key
-	$(call run_geometry_stage,BUILD_DIR=$(GEOMETRY_DIR) $(OPENROAD) eco/geometry_repair.tcl,8_geometry)
+	$(call run_geometry_stage,BUILD_DIR=$(GEOMETRY_DIR) RELEASE_DIR=$(RELEASE_DIR) $(OPENROAD) eco/geometry_repair.tcl,8_geometry)
 
 # Revision 1.2's database, GDS and hand-off views
 GEOMETRY_MAKE = $(MAKE) BUILD_DIR=$(GEOMETRY_DIR) FINAL_STAGE=8_geometry -o $(GEOMETRY_DIR)/8_geometry.odb

@@ -91,6 +91,55 @@ proc violation_nets {report names} {
   return [dict keys $found]
 }
 
+# Run the router's full rule check on the database as it stands, and return the held nets that the markers new
+# against the released database name (eco/geometry_check.tcl, eco/routing_markers.py)
+proc routing_check {names attempt} {
+  set prefix $::build_dir/$::stage
+  set reports $::build_dir/reports/$::stage
+  set release_report ${reports}_check_release.rpt
+  if {![info exists ::release_checked]} {
+    check_database $::env(RELEASE_DIR)/7_1_hold.odb $release_report ${::stage}_check_release
+    set ::release_checked 1
+  }
+  write_db ${prefix}_check.odb
+  check_database ${prefix}_check.odb ${reports}_check_$attempt.rpt ${::stage}_check_$attempt
+  file delete ${prefix}_check.odb
+  set channel [open ${prefix}_routed.txt w]
+  puts $channel [join $names \n]
+  close $channel
+  set log $::build_dir/logs/${::stage}_check_$attempt.txt
+  if {[catch {exec python3 $::eco_dir/routing_markers.py ${reports}_check_$attempt.rpt $release_report \
+      ${prefix}_routed.txt ${prefix}_check_held.txt > $log} message]} {
+    error "the comparison of rule markers failed, see $log: $message"
+  }
+  set summary [lindex [split [string trim [exec cat $log]] \n] end]
+  if {![regexp {^routing_markers.py: (\d+) markers that the released database does not have, naming (\d+) nets that were held; (\d+) name no held net$} \
+      $summary -> markers held unnamed]} {
+    error "the comparison of rule markers printed no count, see $log"
+  }
+  puts "ECO: attempt $attempt: the rule check finds $markers markers that the release does not have, naming $held held nets"
+  set channel [open ${prefix}_check_held.txt]
+  set found [split [string trim [read $channel]] \n]
+  close $channel
+  file delete ${prefix}_check_held.txt
+  if {$markers && !$held} {
+    error "$markers rule markers on the routed nets alone, see $log"
+  }
+  return [lrange $found 0 [expr {$held - 1}]]
+}
+
+proc check_database {odb report name} {
+  set ::env(CHECK_ODB) $odb
+  set ::env(CHECK_RPT) $report
+  set log $::build_dir/logs/$name.log
+  if {[catch {exec openroad -no_init -exit $::eco_dir/geometry_check.tcl >& $log} message]} {
+    error "the rule check failed, see $log: $message"
+  }
+  if {![regexp -line {^ECO check: wrote } [exec cat $log]] || ![file exists $report]} {
+    error "the rule check wrote no report, see $log"
+  }
+}
+
 # Route the named nets in a session of their own with every other net's wires held, and copy their wires back
 # The router rips up and reroutes neighbouring regular nets, whatever their wire type, so the other nets are given
 # to it as special wiring (eco/held_wires.py hold).
@@ -105,12 +154,22 @@ proc held_route {names reference_def} {
   # Give back their wires to the other nets that lost them
   restore_wires $reference_def $wanted
 
-  # Route the named nets around the held ones
+  # Route the named nets around the held ones, until the router's own report and the full rule check of the
+  # database are clean
   # A held wire can block a pin of a changed net for good. After an attempt that leaves violations, the held
   # nets that the report names are routed again with the changed ones. A held net routed again can meet another
-  # held neighbour in turn (run 10 left 78, 5 and 7 violations in its first three attempts), so there are five.
-  set attempts 5
+  # held neighbour in turn (run 10 left 78, 5 and 7 violations in its first three attempts). The scratch router
+  # does not see corner spacing, end-of-line rules or shorts against the held wires, nor held wires over new
+  # cells, so an attempt that it finishes clean is spliced into the database and checked in full, and the held
+  # nets that new markers name are routed again too (run 11 left 288 such markers).
+  set attempts 8
   for {set attempt 1} {1} {incr attempt} {
+    foreach name $names {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
     set channel [open ${prefix}_routed.txt w]
     puts $channel [join $names \n]
     close $channel
@@ -127,22 +186,23 @@ proc held_route {names reference_def} {
       error "the held route printed no count of violations, see $log"
     }
     puts "ECO: held route attempt $attempt routes [llength $names] nets, $violations violations left"
-    if {!$violations} break
+    if {$violations} {
+      set blocking [violation_nets $::env(HELD_DRC) $names]
+      if {![llength $blocking]} {
+        error "the held route left $violations violations on the routed nets alone, see $::env(HELD_DRC)"
+      }
+    } else {
+      exec python3 $::eco_dir/held_wires.py splice ${prefix}_routed.def ${prefix}_routed.txt $::tech_lef ${prefix}_routed.tcl >@ stdout
+      source ${prefix}_routed.tcl
+      set blocking [routing_check $names $attempt]
+      if {![llength $blocking]} break
+    }
     if {$attempt == $attempts} {
-      error "the held route left $violations violations after $attempt attempts, see $::env(HELD_DRC)"
+      error "the held route left violations or rule markers after $attempt attempts"
     }
-    set blocking [violation_nets $::env(HELD_DRC) $names]
-    if {![llength $blocking]} {
-      error "the held route left $violations violations on the routed nets alone, see $::env(HELD_DRC)"
-    }
-    puts "ECO: the violations name [llength $blocking] held nets, which are routed again in the next attempt"
+    puts "ECO: [llength $blocking] held nets are routed again in the next attempt"
     lappend names {*}$blocking
-    foreach name $blocking {
-      odb::dbWire_destroy [[$block findNet $name] getWire]
-    }
   }
-  exec python3 $::eco_dir/held_wires.py splice ${prefix}_routed.def ${prefix}_routed.txt $::tech_lef ${prefix}_routed.tcl >@ stdout
-  source ${prefix}_routed.tcl
   file delete ${prefix}_unrouted.def ${prefix}_held.def ${prefix}_routed.def
 
   # Fail on any net with pins left without wires
