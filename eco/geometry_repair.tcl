@@ -118,6 +118,46 @@ if {$spef_file ne "$stage.spef"} {
   file copy -force $build_dir/$spef_file $build_dir/$stage.spef
 }
 
+# Give the launching flop of each setup miss that the routing left a faster flavour, where hold allows
+# Repair never sizes flops (the flow's dont_use list holds SDF*), so a path that starts on a weak flop's QN keeps
+# its clock-to-output. A flavour swap keeps the cell's layout, pins and wires. On run 11's database, u_rec_ingress.
+# port_valid from L to SL took the worst setup slack from -15.4 to +2.4 ps, with 39.8 ps of hold left from it.
+proc swap_setup_launchers {hold_floor} {
+  set faster {R L L SL}
+  set swapped {}
+  set tried {}
+  while 1 {
+    set found 0
+    foreach path_end [find_timing_paths -path_delay max -scenes slow -slack_max 0 -group_path_count 1000 -endpoint_path_count 1] {
+      set start [get_property $path_end startpoint]
+      if {[$start is_top_level_port]} continue
+      set inst [sta::sta_to_db_inst [$start instance]]
+      set name [$inst getName]
+      if {[dict exists $tried $name]} continue
+      dict set tried $name 1
+      set master [$inst getMaster]
+      if {![regexp {^(SDF\w+_ASAP7_75t_)(R|L)$} [$master getName] -> stem tag]} continue
+      set target [[ord::get_db] findMaster $stem[dict get $faster $tag]]
+      if {$target eq "NULL" || [$target getWidth] != [$master getWidth]} continue
+      $inst swapMaster $target
+      set from_hold [get_property [lindex [find_timing_paths -path_delay min -scenes fast -from $start] 0] slack]
+      if {$from_hold < $hold_floor} {
+        $inst swapMaster $master
+        puts "  $name: kept at [$master getName], since hold from it would be [format %.1f $from_hold] ps"
+        continue
+      }
+      puts "  $name: [$master getName] to [$target getName], hold from it [format %.1f $from_hold] ps"
+      lappend swapped $name
+      set found 1
+      break
+    }
+    if {!$found} break
+  }
+  puts "Setup: [llength $swapped] launching flops swapped to a faster flavour"
+  return [llength $swapped]
+}
+swap_setup_launchers 10.0
+
 # Swap the launching flops of hold misses that the routing left, fill the rows and connect the supplies
 swap_hold_launchers
 fill_rows
