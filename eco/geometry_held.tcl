@@ -156,13 +156,13 @@ proc held_route {names reference_def} {
 
   # Route the named nets around the held ones, until the router's own report and the full rule check of the
   # database are clean
-  # A held wire can block a pin of a changed net for good. After an attempt that leaves violations, the held
-  # nets that the report names are routed again with the changed ones. A held net routed again can meet another
-  # held neighbour in turn (run 10 left 78, 5 and 7 violations in its first three attempts). The scratch router
-  # does not see corner spacing, end-of-line rules or shorts against the held wires, nor held wires over new
-  # cells, so an attempt that it finishes clean is spliced into the database and checked in full, and the held
-  # nets that new markers name are routed again too (run 11 left 288 such markers).
-  set attempts 8
+  # A held wire can block a pin of a changed net for good, and the scratch router does not see corner spacing,
+  # end-of-line rules or shorts against the held wires, nor held wires over new cells (run 11: an empty report,
+  # 288 markers at sign-off). So each attempt is spliced into the database and checked in full, and the held nets
+  # that the router's report or new markers name are routed again with the changed ones in the next attempt. A
+  # held net routed again can meet another held neighbour in turn (run 10 left 78, 5 and 7 violations in its
+  # first three attempts).
+  set attempts 10
   for {set attempt 1} {1} {incr attempt} {
     foreach name $names {
       set wire [[$block findNet $name] getWire]
@@ -186,16 +186,20 @@ proc held_route {names reference_def} {
       error "the held route printed no count of violations, see $log"
     }
     puts "ECO: held route attempt $attempt routes [llength $names] nets, $violations violations left"
+    set blocking {}
     if {$violations} {
       set blocking [violation_nets $::env(HELD_DRC) $names]
-      if {![llength $blocking]} {
-        error "the held route left $violations violations on the routed nets alone, see $::env(HELD_DRC)"
+    }
+    exec python3 $::eco_dir/held_wires.py splice ${prefix}_routed.def ${prefix}_routed.txt $::tech_lef ${prefix}_routed.tcl >@ stdout
+    source ${prefix}_routed.tcl
+    foreach name [routing_check $names $attempt] {
+      if {$name ni $blocking} {
+        lappend blocking $name
       }
-    } else {
-      exec python3 $::eco_dir/held_wires.py splice ${prefix}_routed.def ${prefix}_routed.txt $::tech_lef ${prefix}_routed.tcl >@ stdout
-      source ${prefix}_routed.tcl
-      set blocking [routing_check $names $attempt]
-      if {![llength $blocking]} break
+    }
+    if {!$violations && ![llength $blocking]} break
+    if {![llength $blocking]} {
+      error "the held route left $violations violations on the routed nets alone, see $::env(HELD_DRC)"
     }
     if {$attempt == $attempts} {
       error "the held route left violations or rule markers after $attempt attempts"
