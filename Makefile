@@ -375,8 +375,11 @@ check-clock-taps-fault: $(BUILD_DIR)/$(FINAL_STAGE).odb
 # Everything from a clean checkout: release 1.1 to its final database, then side by side its views, checks and
 # sign-off, and revision 1.2's ECO with its own views, checks and sign-off
 # Each side's sign-off takes six threads, and the ECO's routing its eight, within the machine's fifteen cores.
+# The ECO's held routes and rule checks wait while release 1.1's sign-off runs (build/signoff_release.running),
+# since each of them and the sign-off's routing check need some 20 to 25 GB.
 # The final database is taken as made in the two sides, so that they do not both check its stages' keys.
 signoff: $(BUILD_DIR)/7_1_hold.odb
+	rm -f build/signoff_release.running
 	$(MAKE) -k -j 2 --output-sync=recurse -o $(BUILD_DIR)/7_1_hold.odb -o $(BUILD_DIR)/7_1_hold.spef \
 	  signoff-release signoff-geometry
 
@@ -387,7 +390,9 @@ signoff-release: $(BUILD_DIR)/$(FINAL_STAGE).gds handoff
 	@status=0; \
 	$(MAKE) -k scan-shift reset-x reset-x-fault reset-x-final reset-x-final-fault check-final check-clock-taps-fault check-models check-models-fault \
 	  || status=1; \
+	touch build/signoff_release.running; \
 	signoff run signoff/tonatiuh_ibc.toml -j 6 --record || status=1; \
+	rm -f build/signoff_release.running; \
 	$(MAKE) handoff-reports || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff: a check failed, see above"; fi; \
 	exit $$status

@@ -91,6 +91,23 @@ proc violation_nets {report names} {
   return [dict keys $found]
 }
 
+# Wait while release 1.1's sign-off runs beside the ECO (make signoff), whose routing check needs as much memory as
+# this ECO's rule check or held route: together they would need more than the machine's 47 GB.
+proc wait_for_release_signoff {} {
+  set marker [file join [file dirname $::build_dir] signoff_release.running]
+  set waited 0
+  while {[file exists $marker]} {
+    if {$waited >= 5400} {
+      error "$marker has stood for $waited s"
+    }
+    after 30000
+    incr waited 30
+  }
+  if {$waited} {
+    puts "ECO: waited $waited s for release 1.1's sign-off"
+  }
+}
+
 # Run the router's full rule check on the database as it stands, and return the held nets that the markers new
 # against the released database name (eco/geometry_check.tcl, eco/routing_markers.py)
 proc routing_check {names attempt} {
@@ -132,6 +149,7 @@ proc check_database {odb report name} {
   set ::env(CHECK_ODB) $odb
   set ::env(CHECK_RPT) $report
   set log $::build_dir/logs/$name.log
+  wait_for_release_signoff
   if {[catch {exec openroad -no_init -exit $::eco_dir/geometry_check.tcl >& $log} message]} {
     error "the rule check failed, see $log: $message"
   }
@@ -179,6 +197,7 @@ proc held_route {names reference_def} {
     set ::env(ROUTED_DEF) ${prefix}_routed.def
     set ::env(HELD_DRC) $::build_dir/reports/$::stage\_held_drc_$attempt.rpt
     set log $::build_dir/logs/$::stage\_held_route_$attempt.log
+    wait_for_release_signoff
     if {[catch {exec openroad -no_init -exit $::eco_dir/geometry_held_route.tcl >& $log} message]} {
       error "the held route failed, see $log: $message"
     }
