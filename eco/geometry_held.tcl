@@ -180,14 +180,12 @@ proc held_route {names reference_def} {
   # that the router's report or new markers name are routed again with the changed ones in the next attempt. A
   # held net routed again can meet another held neighbour in turn (run 10 left 78, 5 and 7 violations in its
   # first three attempts).
+  # Every net keeps its wires from one attempt to the next: the nets routed in the last attempt keep theirs, and a
+  # held net named for the next one keeps its released wires, now as a regular net. The router then sees the
+  # markers between them as its own and mends them where they are, where routing every net again from nothing
+  # only moved the markers (run 12's first start: 362, 199 and 181 markers in three attempts).
   set attempts 10
   for {set attempt 1} {1} {incr attempt} {
-    foreach name $names {
-      set wire [[$block findNet $name] getWire]
-      if {$wire ne "NULL"} {
-        odb::dbWire_destroy $wire
-      }
-    }
     set channel [open ${prefix}_routed.txt w]
     puts $channel [join $names \n]
     close $channel
