@@ -190,8 +190,11 @@ proc held_route {names reference_def} {
     puts $channel [join $names \n]
     close $channel
     write_def ${prefix}_unrouted.def
-    exec python3 $::eco_dir/held_wires.py hold ${prefix}_unrouted.def ${prefix}_routed.txt $::tech_lef ${prefix}_held.def >@ stdout
+    write_guides ${prefix}_guides.txt
+    exec python3 $::eco_dir/held_wires.py hold ${prefix}_unrouted.def ${prefix}_routed.txt $::tech_lef ${prefix}_held.def \
+      --guides ${prefix}_guides.txt --held-guides ${prefix}_held_guides.txt >@ stdout
     set ::env(HELD_DEF) ${prefix}_held.def
+    set ::env(HELD_GUIDES) ${prefix}_held_guides.txt
     set ::env(ROUTED_DEF) ${prefix}_routed.def
     set ::env(HELD_DRC) $::build_dir/reports/$::stage\_held_drc_$attempt.rpt
     set log $::build_dir/logs/$::stage\_held_route_$attempt.log
@@ -224,7 +227,7 @@ proc held_route {names reference_def} {
     puts "ECO: [llength $blocking] held nets are routed again in the next attempt"
     lappend names {*}$blocking
   }
-  file delete ${prefix}_unrouted.def ${prefix}_held.def ${prefix}_routed.def
+  file delete ${prefix}_unrouted.def ${prefix}_held.def ${prefix}_routed.def ${prefix}_guides.txt ${prefix}_held_guides.txt
 
   # Fail on any net with pins left without wires
   set unwired {}

@@ -8,10 +8,11 @@ read_physical
 read_def $::env(HELD_DEF)
 set_routing_layers -signal $min_signal_layer-$max_signal_layer -clock $min_clock_layer-$max_signal_layer
 
-# Route globally with the release's track reserve, for guides of the changed nets only
-set_global_routing_layer_adjustment $min_signal_layer-$max_signal_layer 0.25
-pin_access
-global_route -verbose
+# Take the routed nets' guides from the ECO database: a DEF holds none, and global_route makes none for a net that
+# has wires, so the nets that keep their wires from the last attempt need the database's guides. Those of the
+# changed nets come from the first stage's incremental global route, those of held nets named for this attempt
+# from the release's.
+read_guides $::env(HELD_GUIDES)
 
 # Route in detail for six passes
 # Violations that the first passes leave sit where a held wire blocks a changed net, which no later pass can

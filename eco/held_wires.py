@@ -268,6 +268,8 @@ def hold(arguments):
         sys.exit(f"held_wires.py: {len(unwired)} nets have pins and no wiring but are not to be routed, "
                  f"such as {' '.join(unwired[:5])}")
     print(f"held_wires.py: {len(held)} nets held as special wiring, {len(routed)} to route")
+    if arguments.guides:
+        write_guides(arguments.guides, arguments.held_guides, routed, nets)
 
     # Append the held nets to the special nets
     text = "".join(head)
@@ -282,6 +284,29 @@ def hold(arguments):
             out.write("".join(net.lines))
         out.write("END NETS\n")
         out.write("".join(tail))
+
+
+def write_guides(path, output, routed, nets):
+    """Copy the routing guides of the nets to route from a write_guides file; fail on a routed net without any."""
+    kept = set()
+    keep = False
+    with open(path) as guides, open(output, "w") as out:
+        for line in guides:
+            words = line.split()
+            if len(words) == 1 and words[0] not in ("(", ")"):
+                keep = words[0] in routed
+                if keep:
+                    kept.add(words[0])
+            elif not (len(words) == 1 or len(words) == 5):
+                sys.exit(f"held_wires.py: cannot read the guide line '{line.rstrip()}' in {path}")
+            if keep:
+                out.write(line)
+    # A net of one pin needs no route, and global_route gives it no guide
+    wanted = {net.name for net in nets
+              if net.name in routed and net.name not in kept and "".join(net.lines).split("+")[0].count("(") > 1}
+    if wanted:
+        sys.exit(f"held_wires.py: {len(wanted)} nets to route have no guide in {path}, such as {sorted(wanted)[:5]}")
+    print(f"held_wires.py: guides of {len(kept)} nets to route written to {output}")
 
 
 def splice(arguments):
@@ -334,6 +359,8 @@ def main():
     hold_parser.add_argument("routed", help="names of the nets to route, one a line")
     hold_parser.add_argument("lef", help="technology LEF")
     hold_parser.add_argument("output", help="DEF to write")
+    hold_parser.add_argument("--guides", help="guides of the database, from write_guides")
+    hold_parser.add_argument("--held-guides", help="file to write the guides of the nets to route")
     splice_parser = commands.add_parser("splice", help="write Tcl that rebuilds the named nets' wires")
     splice_parser.add_argument("definition", help="DEF that holds the wiring")
     splice_parser.add_argument("names", help="names of the nets, one a line")
