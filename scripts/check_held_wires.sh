@@ -1,7 +1,9 @@
 #!/usr/bin/env bash
-# Held-wire DEF check
+# Held-route helper checks
 # Converts tests/cases/held_wires.def and compares the shapes with those worked out from the DEF rules by hand,
-# then shows that the converter stops on its fault case, whose wiring has a mask it does not copy.
+# then shows that the converter stops on its fault case, whose wiring has a mask it does not copy. Then checks the
+# guides that the converter keeps for the nets to route, and the comparison of rule markers against the release
+# (eco/routing_markers.py), each with a fault case that must stop it.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 lef=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef/asap7_tech_1x_201209.lef
@@ -56,7 +58,50 @@ if python3 eco/held_wires.py hold tests/cases/held_wires_fault.def tests/cases/h
   status=1
 fi
 
+# Keep the guides of the nets to route only, and stop on a net to route without a guide
+echo "== hold: guides of the nets to route"
+if python3 eco/held_wires.py hold tests/cases/held_wires.def tests/cases/held_wires_routed.txt "$lef" "$out/guided.def" \
+    --guides tests/cases/held_wires_guides.txt --held-guides "$out/guides.txt"; then
+  if [ "$(cat "$out/guides.txt")" != "$(printf 'changed\n(\n570 1710 1140 3420 M2\n570 1710 1140 3420 M3\n)')" ]; then
+    echo "FAIL the guides kept differ:"
+    cat "$out/guides.txt"
+    status=1
+  fi
+else
+  echo "FAIL hold with guides stopped on the good case"
+  status=1
+fi
+if python3 eco/held_wires.py hold tests/cases/held_wires.def tests/cases/held_wires_routed.txt "$lef" "$out/guided.def" \
+    --guides tests/cases/held_wires_guides_fault.txt --held-guides "$out/guides_fault.txt"; then
+  echo "FAIL hold passed a net to route without a guide"
+  status=1
+fi
+
+# Compare rule markers with the release's: two new markers name held nets, one only routed nets
+echo "== routing markers"
+if python3 eco/routing_markers.py tests/cases/routing_markers_eco.rpt tests/cases/routing_markers_release.rpt \
+    tests/cases/routing_markers_routed.txt "$out/markers_held.txt" > "$out/markers.log"; then
+  cat "$out/markers.log"
+  summary="routing_markers.py: 3 markers that the released database does not have, naming 2 nets that were held; 1 name no held net"
+  if [ "$(tail -1 "$out/markers.log")" != "$summary" ]; then
+    echo "FAIL the marker summary differs"
+    status=1
+  fi
+  if [ "$(cat "$out/markers_held.txt")" != "$(printf '_000102_\ncfg\\[19\\]')" ]; then
+    echo "FAIL the held nets named differ: $(tr '\n' ' ' < "$out/markers_held.txt")"
+    status=1
+  fi
+else
+  echo "FAIL the marker comparison stopped on the good case"
+  status=1
+fi
+if python3 eco/routing_markers.py tests/cases/routing_markers_fault.rpt tests/cases/routing_markers_release.rpt \
+    tests/cases/routing_markers_routed.txt "$out/markers_fault.txt"; then
+  echo "FAIL the marker comparison passed a report line it cannot read"
+  status=1
+fi
+
 if [ $status -eq 0 ]; then
-  echo "PASS held wires: ${#expected[@]} lines, the splice and the fault case"
+  echo "PASS held wires: ${#expected[@]} lines, the splice, the guides, the marker comparison and their fault cases"
 fi
 exit $status

@@ -60,7 +60,7 @@ else
   record clocks_fault 1
 fi
 
-# Check the ECO's held-wire DEF on its cases, and that it stops on its fault case
+# Check the ECO's held-route helpers (held-wire DEF, guides, rule markers) on their cases and fault cases
 echo "== held-wire DEF"
 bash scripts/check_held_wires.sh build/ci/held_wires > build/ci/held_wires.log 2>&1
 record held_wires $?
