@@ -108,8 +108,9 @@ proc wait_for_release_signoff {} {
   }
 }
 
-# Run the router's full rule check on the database as it stands, and return the held nets that the markers new
-# against the released database name (eco/geometry_check.tcl, eco/routing_markers.py)
+# Run the router's full rule check on the database as it stands, and return the count of markers new against the
+# released database, the held nets that they name, and the routed nets of those that name no held net
+# (eco/geometry_check.tcl, eco/routing_markers.py)
 proc routing_check {names attempt} {
   set prefix $::build_dir/$::stage
   set reports $::build_dir/reports/$::stage
@@ -126,7 +127,7 @@ proc routing_check {names attempt} {
   close $channel
   set log $::build_dir/logs/${::stage}_check_$attempt.txt
   if {[catch {exec python3 $::eco_dir/routing_markers.py ${reports}_check_$attempt.rpt $release_report \
-      ${prefix}_routed.txt ${prefix}_check_held.txt > $log} message]} {
+      ${prefix}_routed.txt ${prefix}_check_held.txt --alone ${prefix}_check_alone.txt > $log} message]} {
     error "the comparison of rule markers failed, see $log: $message"
   }
   set summary [lindex [split [string trim [exec cat $log]] \n] end]
@@ -135,14 +136,14 @@ proc routing_check {names attempt} {
     error "the comparison of rule markers printed no count, see $log"
   }
   puts "ECO: attempt $attempt: the rule check finds $markers markers that the release does not have, naming $held held nets"
-  set channel [open ${prefix}_check_held.txt]
-  set found [split [string trim [read $channel]] \n]
-  close $channel
-  file delete ${prefix}_check_held.txt
-  if {$markers && !$held} {
-    error "$markers rule markers on the routed nets alone, see $log"
+  set found [list $markers]
+  foreach kind {held alone} {
+    set channel [open ${prefix}_check_$kind.txt]
+    lappend found [lsearch -all -inline -not [split [read $channel] \n] {}]
+    close $channel
+    file delete ${prefix}_check_$kind.txt
   }
-  return [lrange $found 0 [expr {$held - 1}]]
+  return $found
 }
 
 proc check_database {odb report name} {
@@ -212,19 +213,28 @@ proc held_route {names reference_def} {
     }
     exec python3 $::eco_dir/held_wires.py splice ${prefix}_routed.def ${prefix}_routed.txt $::tech_lef ${prefix}_routed.tcl >@ stdout
     source ${prefix}_routed.tcl
-    foreach name [routing_check $names $attempt] {
+    lassign [routing_check $names $attempt] markers named alone
+    foreach name $named {
       if {$name ni $blocking} {
         lappend blocking $name
       }
     }
-    if {!$violations && ![llength $blocking]} break
-    if {![llength $blocking]} {
-      error "the held route left $violations violations on the routed nets alone, see $::env(HELD_DRC)"
-    }
+    if {!$violations && !$markers} break
     if {$attempt == $attempts} {
       error "the held route left violations or rule markers after $attempt attempts"
     }
-    puts "ECO: [llength $blocking] held nets are routed again in the next attempt"
+    if {![llength $blocking] && ![llength $alone]} {
+      error "the held route left $violations violations and $markers rule markers that name no net to route again"
+    }
+    # A marker that names routed nets only, which the router did not mend, is routed again from nothing
+    foreach name $alone {
+      set wire [[$block findNet $name] getWire]
+      if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+      }
+    }
+    puts "ECO: [llength $blocking] held nets are routed again in the next attempt, and [llength $alone] routed nets\
+      of markers that name no held net lose their wires"
     lappend names {*}$blocking
   }
   file delete ${prefix}_unrouted.def ${prefix}_held.def ${prefix}_routed.def ${prefix}_guides.txt ${prefix}_held_guides.txt

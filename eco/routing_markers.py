@@ -49,6 +49,7 @@ def main():
     parser.add_argument("release", help="check_drc report of the released database")
     parser.add_argument("routed", help="names of the nets routed in this attempt, one a line")
     parser.add_argument("held", help="file to write the held nets that new markers name, one a line")
+    parser.add_argument("--alone", help="file to write the routed nets of markers that name no held net")
     arguments = parser.parse_args()
 
     with open(arguments.routed) as names:
@@ -56,6 +57,7 @@ def main():
     released = {(kind, layer, box) for kind, layer, box, _ in read_markers(arguments.release)}
     new = [marker for marker in read_markers(arguments.eco) if marker[:3] not in released]
     held = {}
+    alone = {}
     unnamed = 0
     for kind, layer, box, sources in new:
         nets = [name for prefix, name in sources if prefix == "net" and name not in routed]
@@ -63,10 +65,16 @@ def main():
             held[name] = 1
         if not nets:
             unnamed += 1
+            for prefix, name in sources:
+                if prefix == "net":
+                    alone[name] = 1
         print(f"routing_markers.py: {kind}/{layer} at {box[0] / 1000:.3f} {box[1] / 1000:.3f} um: "
               + " ".join(f"{prefix}:{name}" for prefix, name in sources))
     with open(arguments.held, "w") as out:
         out.write("".join(f"{name}\n" for name in held))
+    if arguments.alone:
+        with open(arguments.alone, "w") as out:
+            out.write("".join(f"{name}\n" for name in alone))
     print(f"routing_markers.py: {len(new)} markers that the released database does not have, naming {len(held)} "
           f"nets that were held; {unnamed} name no held net")
 
