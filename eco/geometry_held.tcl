@@ -186,6 +186,7 @@ proc held_route {names reference_def} {
   # markers between them as its own and mends them where they are, where routing every net again from nothing
   # only moved the markers (run 12's first start: 362, 199 and 181 markers in three attempts).
   set attempts 10
+  set rerouted_alone {}
   for {set attempt 1} {1} {incr attempt} {
     set channel [open ${prefix}_routed.txt w]
     puts $channel [join $names \n]
@@ -220,20 +221,30 @@ proc held_route {names reference_def} {
       }
     }
     if {!$violations && !$markers} break
+    # A marker that names routed nets only, which the router did not report, has its nets routed again from
+    # nothing once. The check reports 133 markers on release 1.1's database, which the sign-off passes, nearly
+    # all on one net alone (end-of-line, spacing and minimum width between a net's own shapes), so such a marker
+    # that stands after its nets were routed again is left to the sign-off's routing check, and listed here.
+    set fresh [lmap name $alone { expr {[dict exists $rerouted_alone $name] ? [continue] : $name} }]
+    if {!$violations && ![llength $blocking] && ![llength $fresh]} {
+      puts "ECO: $markers rule markers on nets that were routed again from nothing stand, left to the sign-off's\
+        routing check: [join $alone { }] (see $::build_dir/logs/$::stage\_check_$attempt.txt)"
+      break
+    }
     if {$attempt == $attempts} {
       error "the held route left violations or rule markers after $attempt attempts"
     }
-    if {![llength $blocking] && ![llength $alone]} {
+    if {![llength $blocking] && ![llength $fresh]} {
       error "the held route left $violations violations and $markers rule markers that name no net to route again"
     }
-    # A marker that names routed nets only, which the router did not mend, is routed again from nothing
-    foreach name $alone {
+    foreach name $fresh {
+      dict set rerouted_alone $name 1
       set wire [[$block findNet $name] getWire]
       if {$wire ne "NULL"} {
         odb::dbWire_destroy $wire
       }
     }
-    puts "ECO: [llength $blocking] held nets are routed again in the next attempt, and [llength $alone] routed nets\
+    puts "ECO: [llength $blocking] held nets are routed again in the next attempt, and [llength $fresh] routed nets\
       of markers that name no held net lose their wires"
     lappend names {*}$blocking
   }

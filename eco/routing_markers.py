@@ -60,6 +60,9 @@ def main():
     alone = {}
     unnamed = 0
     for kind, layer, box, sources in new:
+        if not any(prefix == "net" for prefix, _ in sources):
+            sys.exit(f"routing_markers.py: a new {kind}/{layer} marker at {box[0] / 1000:.3f} {box[1] / 1000:.3f} um "
+                     "names no net, so no net can be routed again for it")
         nets = [name for prefix, name in sources if prefix == "net" and name not in routed]
         for name in nets:
             held[name] = 1
