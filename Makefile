@@ -134,7 +134,13 @@ $(BUILD_DIR)/6_final.odb: $(BUILD_DIR)/6_final.key
 FLAVOR_TAGS := L R SL
 GDS_FILES = $(foreach tag,$(FLAVOR_TAGS),$(FLOW_HOME)/platforms/asap7/gds/asap7sc7p5t_28_$(tag)_220121a.gds)
 
-$(BUILD_DIR)/6_final.gds $(BUILD_DIR)/7_eco.gds $(BUILD_DIR)/7_1_hold.gds $(BUILD_DIR)/8_geometry.gds: $(BUILD_DIR)/%.gds: $(BUILD_DIR)/%.odb
+# Each GDS follows its database's content through a key, since the ECO's sub-makes take the database as made (-o)
+# and a GDS judged by dates alone stayed that of an earlier run.
+GDS_STAGES := 6_final 7_eco 7_1_hold 8_geometry
+$(foreach stage,$(GDS_STAGES),$(BUILD_DIR)/$(stage).gds.key): $(BUILD_DIR)/%.gds.key: $(BUILD_DIR)/%.odb FORCE
+	$(call write_key)
+
+$(foreach stage,$(GDS_STAGES),$(BUILD_DIR)/$(stage).gds): $(BUILD_DIR)/%.gds: $(BUILD_DIR)/%.gds.key
 	@echo "== $*.gds"
 	@python3 $(FLOW_HOME)/util/generate_klayout_tech.py --template $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
 	  --output $(BUILD_DIR)/klayout.lyt --reference-dir $(BUILD_DIR) \
