@@ -23,9 +23,19 @@ except = ["u_src_ingress.start_row*", "u_src_ingress.frame_ahead*", "u_rec_ingre
 reason = "revision 1.2 adds these eight registers, scan flops on the clock leaf nets of released registers of their units"
 
 # the ECO's own targets: no released cell moves, and the change stays within the first clean run's figures
+# Run 12 (commit 40f0380 for its route and repair stages) measured 532 cells added and 1,160 nets routed again
+# (sign-off's [frozen]); the goals allow 5% more, rounded up.
 [[goal]]
 figure = "cells_moved"
 max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 559
+
+[[goal]]
+figure = "nets_rerouted"
+max = 1218
 
 [[mode]]
 name = "func"
