@@ -569,3 +569,189 @@ The worst path is again ``port_valid`` to ``sad_req``, the released path
 of run 8. Next: find the source of the shorts at the new registers, add a
 check of the spliced database against every rule to the held route, and
 close the last path, before the ``[frozen]`` goals are set.
+
+Run 12: the full rule check in the held route, and kept wires
+---------------------------------------------------------------
+
+Where run 11's markers came from. The router's own rule check
+(``drt::check_drc``) over the whole die, in a session of its own with 8
+threads on grid cells of 2 um (the default 0.57 um cells had needed more
+than 38 GB), took under a minute and about 25 GB on run 11's final
+database. It found 424 markers, among them every one of the 288 that the
+sign-off's routing check lists. On release 1.1's database, which the
+sign-off passes, the same check reports 133 markers, nearly all on one net
+alone (end-of-line keepout, metal spacing and minimum width between a
+net's own shapes), so only markers that the release does not have, by
+type, layer and box, count (``eco/routing_markers.py``): 291 on run 11's
+database, and none on the release's against itself. Sorted by the nets
+that they name, with the escaped names of the route lists compared
+unescaped, all 288 of the sign-off's markers lie between a net that was
+routed again and a held net or a new cell: 247 corner spacing between a
+routed and a held net, 31 shorts (17 between a held net and a new
+register, 14 between a held and a routed net) and 10 end-of-line markers
+(7 at the new registers). The held wires over the new registers are
+released wires that run over the cells that stage A placed
+(``u_src_ingress.start_row[*]``, ``frame_ahead``,
+``u_rec_ingress.start_wait``). None of run 11's markers lies between two
+held nets: the pairs that a plain name match had counted as held-held in
+runs 10 and 11 were nets with brackets in their names. The router in the
+scratch session does not see corner spacing or end-of-line rules against
+the special wiring that stands in for held nets, nor held wires over new
+cells.
+
+The change (commits 4b3d139 to 40f0380, and b1738c3 for the GDS). Each
+attempt of the held route is now spliced into the ECO database and checked
+in full (``eco/geometry_check.tcl``), and the held nets that the router's
+report or a new marker names are routed in the next attempt too. Routing
+every named net again from nothing in each attempt moved the markers
+instead of removing them (run 12's first start, commit da3bee6: 362, 199
+and 181 markers in three attempts). So nets keep their wires between
+attempts: the routed nets keep the last attempt's, and a held net named
+for the next attempt keeps its released wires as a regular net, so that
+the router sees the marker as its own. A DEF carries no routing guides
+and ``global_route`` makes none for a net with wires (the next start
+stopped on ``[ERROR DRT-0626] Guide loading failed``), so the route stages
+write the ECO database's guides (``write_guides``), ``eco/held_wires.py
+hold`` keeps those of the nets to route and fails on a net to route
+without one, and the scratch session reads them (``read_guides``) in
+place of its own global route. A net of a marker that names only routed
+nets is routed again from nothing once, and a marker that stands after
+that is named in the log and left to the sign-off's routing check. The
+ECO's held routes and rule checks wait while release 1.1's sign-off runs
+beside them in ``make signoff`` (``build/signoff_release.running``),
+since each of them needs some 20 to 25 GB. ``scripts/check_held_wires.sh``
+(in CI) checks the guide filter and the marker comparison on small cases
+in ``tests/cases/``, and both stop on their fault cases (a net to route
+without a guide, a report line that cannot be read).
+
+The repair stage also gives the launching flop of each setup miss a
+faster threshold flavour where at least 10 ps of hold stays from it
+(commit bdcebb4), since repair never sizes flops (the flow's dont_use list
+holds ``SDF*``). On run 11's final database this took
+``u_rec_ingress.port_valid`` from SDFHx1 L to SL and the worst setup slack
+at SS from -15.4 to +2.4 ps, with 39.8 ps of hold left from the flop at
+FF.
+
+Run 12 (``make signoff-geometry`` in this checkout, with the route and
+repair stages at commit 40f0380 and stage A's database of run 11, whose
+inputs did not change) routed in four attempts::
+
+   ECO: held route attempt 1 routes 911 nets, 90 violations left
+   ECO: attempt 1: the rule check finds 302 markers that the release does not have, naming 234 held nets
+   ECO: held route attempt 2 routes 1145 nets, 5 violations left
+   ECO: attempt 2: the rule check finds 38 markers that the release does not have, naming 33 held nets
+   ECO: held route attempt 3 routes 1179 nets, 0 violations left
+   ECO: attempt 3: the rule check finds 7 markers that the release does not have, naming 3 held nets
+   ECO: held route attempt 4 routes 1182 nets, 0 violations left
+   ECO: attempt 4: the rule check finds 4 markers that the release does not have, naming 0 held nets
+   ECO: 4 rule markers on nets that were routed again from nothing stand, left to the sign-off's routing check: net4185
+   After routing
+   Corner slow: setup worst -17.6 ps, total -39.6 ps, hold worst 10.7 ps, total 0.0 ps
+   After repair round 2
+   Corner slow: setup worst -9.4 ps, total -9.4 ps, hold worst 10.7 ps, total 0.0 ps
+     u_rec_ingress.port_valid$_DFF_P_: SDFHx1_ASAP7_75t_L to SDFHx1_ASAP7_75t_SL, hold from it 40.4 ps
+   Setup: 1 launching flops swapped to a faster flavour
+   Revision 1.2
+   Corner slow: setup worst 5.2 ps, total 0.0 ps, hold worst 10.7 ps, total 0.0 ps
+   Corner fast: setup worst 174.9 ps, total 0.0 ps, hold worst 2.3 ps, total 0.0 ps
+   Change: 532 cells added, 0 removed, 49 resized, 0 moved, 1182 nets routed again
+
+The four markers that stand are end-of-line markers that name the net of
+stage A's repair buffer ``wire4185`` alone (``net4185``), inside its own
+75 nm M3 stub between two vias at 163.98, 42.27 um. It was routed again
+from nothing in the second attempt, and the router reported none of
+them; the sign-off's routing check, below, passed on this database. The
+route stage took 45 minutes (05:15 to 06:00; four attempts of about 10
+minutes and four checks of about 2), the repair stage 4. Repair changed
+flavours only, so no net was routed in its rounds, and
+``u_rec_ingress.port_valid`` is the one flop that changed flavour.
+
+Its first sign-off read run 11's GDS: the sub-make that builds the views
+takes ``8_geometry.odb`` as made (``-o``), and the GDS rule went by dates,
+so ``lvs`` and ``drc`` failed on 180 cells and 30,092 shapes that the old
+GDS lacked, while every other check passed. Each GDS now follows its
+database's content through a key (commit b1738c3). The goals for cells
+added and nets routed again were then set from this run's ``[frozen]``
+figures, 532 and 1,160, with 5% more allowed and rounded up: at most 559
+and 1,218 (commit cb2e01b). ``make signoff-geometry`` again, on the same
+database with its GDS and views made anew (06:35 to 07:01)::
+
+   PASS  frozen       7 of 7 items passed, 174 s
+           note: clock_tree: frozen.except allows 8 changes
+   PASS  lvs          7 of 7 items passed, 283 s
+   PASS  slack        54 of 54 items passed, 297 s
+   PASS  routing      6 of 6 items passed, 802 s
+   PASS  ir           2 of 2 items passed, 803 s
+   PASS  rtl          7 of 7 items passed, 854 s
+           note: not a full proof: 1 of 28134 compare points rest on 20000 random cycles (u_recon_map.map_tag[0])
+   PASS  drc          3 of 3 items passed, 1036 s
+   PASS  goals        7 of 7 items passed, 0 s
+   PASS  faults       1 of 1 items passed, 112 s
+   figures: ... power_mw=75.406 period_ns=0.943 setup_slack_ns=0.00521 hold_slack_ns=0.003674 timed_endpoints=57057 ... ir_drop_virus_pct=1.4992
+   SIGNOFF PASS tonatiuh_ibc_geometry: 30 passed; not applicable: antenna, rebuilt, levels, record
+
+``lock`` passed (1 of 1). ``equiv`` and ``rtl`` compare with ``scan_en``
+and ``test_mode`` at 0 and leave the scan outputs out; ``rtl`` proves
+28,133 of its 28,134 compare points and rests ``u_recon_map.map_tag[0]``,
+the tag that this change rewrites, on 20,000 random cycles, which the
+geometry sequences of ``frame_edge`` reach (``018-geometry-function.rst``).
+The fault case that drops the stale-tag fix made the bench fail, as it
+must. The project's own checks in the same target passed on this
+database: ``RESET X PASS`` on the patched RTL and on the final netlist,
+16 scan chains that agree with the stitching report, the floorplan check
+(9 passed; utilization 52.4%, SLVT 22.1%), the clock targets (``core_clk``
+flops 330.5 ps of insertion, 62.9 ps of spread), the SRAM clock taps (12
+of 12), and the timing models at both corners (2,240 arcs within 2.0 ps of
+flat timing). The sign-off's ``--record`` wrote the figures of
+``tonatiuh_ibc_geometry`` into ``signoff.csv``.
+
+===========================  ==================  ==================
+Figure                       Release 1.1         Revision 1.2, run 12
+===========================  ==================  ==================
+Cells added, removed         --                  532, 0
+Cells resized, moved         --                  49, 0
+Nets routed again            --                  1,160 (flow: 1,182)
+Setup at SS, TT, FF          +5.9, +139.8,       +5.2, +138.6,
+                             +181.2 ps           +178.7 ps
+Hold at SS, TT, FF           +12.7, +10.0,       +12.9, +9.7,
+                             +3.7 ps             +3.7 ps
+Placed cells, cell area      76,247; 10,186 um2  76,779; 10,240 um2
+Wire length                  535,619 um          547,825 um
+Power, power-virus run       75.344 mW           75.406 mW
+IR drop at 1.25 x power      1.4990%             1.4992%
+Routing markers, DRC, LVS    none                none
+===========================  ==================  ==================
+
+Release 1.1's column is the sign-off of the fresh clone at 683c233
+(``021-rebuild-683c233.rst``), whose database this ECO starts from; the
+prediction from the patch's synthesis was 396 cells and at most 766 nets
+(above), against 532 cells (among them 86 isolation buffers and 49 cells
+of stage A's repair) and 1,160 nets measured: the held route also routed
+again 271 held nets that blocked the changed ones or met them within a
+rule.
+
+IR hot spots on revision 1.2. ``scripts/ir_hot_spots.py --def
+build/signoff/tonatiuh_ibc_geometry/layout/final.def --signoff
+build/signoff/tonatiuh_ibc_geometry`` after that sign-off::
+
+   VDD: 4 spots at least 30 um apart, drop in mV and % of 0.63 V
+        x um    y um     mV     %  nearest SRAM  cells within 5 um
+       109.1   159.0   6.70  1.06  u_table_3     122 cells
+       145.9    96.9   5.87  0.93  u_bank_4      134 cells
+       162.0   126.6   5.86  0.93  u_bank_1      83 cells
+       193.6   151.5   5.33  0.85  u_bank_3      93 cells
+   VSS: 4 spots at least 30 um apart, drop in mV and % of 0.63 V
+       145.9   158.8   7.56  1.20  u_bank_0      49 cells
+       176.8   158.2   6.96  1.10  u_bank_2      128 cells
+       162.0   126.4   6.76  1.07  u_bank_1      82 cells
+       145.9    97.2   6.16  0.98  u_bank_4      131 cells
+
+No spot moved: the eight spots of ``016-ir-hot-spots.rst`` stand at the
+same places with the same cell counts, and three of them drop 0.01 mV
+more. ``scripts/ir_bands.py`` gives the same bands within 0.04 mW (match
+array 8.10 mW, banks 35.04, east 5.00, south 2.43) and the same drop in
+each to 0.1 mV.
+
+Not done in this run: the fresh-clone ``make signoff`` of both releases
+side by side; the ECO's stage A was not run again (its inputs did not
+change since run 11), and its database is run 11's.

@@ -16,8 +16,9 @@ fresh-clone run at commit 3dec400 (`runs/015-rebuild-3dec400.rst`):
 tables in orange, luma banks in green, cell density in blue, the M8 and
 M9 straps in red.
 
-**Status: release 1.1 signed off from a fresh clone; revision 1.2 under
-way.** One `make signoff` in a fresh clone of commit 3dec400, with an
+**Status: release 1.1 signed off from a fresh clone; revision 1.2's ECO
+database signed off in this checkout (SIGNOFF PASS, run 12); the
+fresh-clone run of both releases is still to come.** One `make signoff` in a fresh clone of commit 3dec400, with an
 empty `build/`, rebuilt the design from synthesis to the hand-off views
 and gave SIGNOFF PASS (`runs/015-rebuild-3dec400.rst`): 28 checks passed,
 with the lock compared, and frozen, antenna, rebuilt, levels, faults and
@@ -30,15 +31,18 @@ rebuilt release 1.1 to SIGNOFF PASS with every recorded figure equal and
 every project check passing (27 checks; `lock` ran apart, since that
 clone had no lock folder beside it; `runs/021-rebuild-683c233.rst`).
 Revision 1.2, the frame geometry change without a core reset, is an ECO on
-that database (Release 1.2, below). It is not signed off yet: its first
-full sign-off failed on routing, DRC, LVS and setup
-(`runs/020-geometry-eco.rst`, run 10).
+that database (Release 1.2, below). Its database of run 12 gave SIGNOFF
+PASS with its `[frozen]` table and goals (30 checks, `lock` included),
+and every project check passed on it (`runs/020-geometry-eco.rst`, run
+12, route and repair stages at commit 40f0380, sign-off at commit
+cb2e01b). It has not yet been rebuilt and signed off from a fresh clone,
+so it is not released.
 
 | Release | Commit | What it is | Record |
 |---|---|---|---|
 | 1.0 | 41bc2b2 | first sign-off, on a stage-by-stage clean rebuild | `runs/008-clean-rebuild.rst` |
 | 1.1 | 3dec400 | SIGNOFF PASS from a fresh clone; the frozen RTL and flow | `runs/015-rebuild-3dec400.rst` |
-| 1.2 | not released | frame geometry change as an ECO on release 1.1's database | `runs/018-geometry-function.rst`, `runs/020-geometry-eco.rst` |
+| 1.2 | not released (SIGNOFF PASS in the checkout at cb2e01b) | frame geometry change as an ECO on release 1.1's database | `runs/018-geometry-function.rst`, `runs/020-geometry-eco.rst` |
 
 A fresh clone holds no tags, so releases are named by commit.
 
@@ -159,37 +163,32 @@ of it is in `runs/019-mutant-draws.rst`.
   parity bit, so a core reset is needed between frames of different
   `FRAME_SIZE` or `FRAME_START` (interface specification, Registers).
   Revision 1.2 removes the rule in hardware (Release 1.2, below).
-- Revision 1.2 is not signed off. The first full sign-off of its ECO
-  database (run 10, commit ca897ed) failed on routing, DRC, LVS and
-  setup: -49.7 ps at SS on 63 endpoints, and 286 router markers with
-  shorts. The `[frozen]` check passed (519 cells added, 0 moved, 965
-  nets routed again) and so did the other 26 checks and every project
-  check on that database (`runs/020-geometry-eco.rst`).
-- Stage A of the ECO timed every net that it changed with no wire until
-  commit 9ac0c52, because `read_spef` drops the estimates of nets that
-  its file does not hold, so its repair missed long new nets. It now
-  reads a SPEF that joins the release's wires and the estimate. With it,
-  run 11 ends at -15.4 ps at SS on two endpoints, against -49.7 ps on 63
-  in run 10.
-- The held route does not see every rule against held wires: in run 10
-  the router's own report was empty, yet the spliced database broke
-  corner spacing and end-of-line rules and had shorts between held wires
-  and routed nets or new cells. Run 11 has the same shorts at the new
-  registers, net for net, so they come from what both runs share, not
-  from the router's choices; their source is not found yet. The route
-  stages also need a check of the spliced database against every rule
-  before the held nets that it names are routed again; the router's own
-  check (`drt::check_drc`) needed over 38 GB for the whole die.
-- The `[frozen]` goals for cells added and nets routed again wait for a
-  clean ECO run, from which they are to be set with a margin. The
-  fresh-clone `make signoff` of both releases side by side is still to
-  come: the run at 683c233 signed off release 1.1 but stopped the ECO in
-  stage A on a check of its own that counted the new registers
-  (`runs/021-rebuild-683c233.rst`).
-- The repair stage sizes and swaps flavours only. Its buffering stopped
-  on `[ERROR RSZ-0074]` on the routed database in run 7, and
-  `repair_timing` stopped with a segmentation fault in run 8 when no
-  incremental global route was open.
+- Revision 1.2 is signed off in this checkout only. The fresh-clone
+  `make signoff` of both releases side by side, with stage wall times,
+  is still to come: the run at 683c233 signed off release 1.1 but
+  stopped the ECO in stage A on a check of its own that counted the new
+  registers (`runs/021-rebuild-683c233.rst`). Run 12's stage A database
+  is run 11's, whose inputs have not changed since; the route and repair
+  stages ran at commit 40f0380.
+- The held route's scratch router does not see corner spacing or
+  end-of-line rules against the special wiring that stands in for held
+  nets, nor held wires over new cells (run 11: an empty report, 288
+  markers at sign-off). Each attempt is therefore spliced and checked by
+  the router's own full rule check (`eco/geometry_check.tcl`, about 25 GB
+  and a minute on 2 um grid cells), and the held nets that new markers
+  name are routed in the next attempt. That check reports 133 markers on
+  release 1.1's database, which the sign-off passes, so only markers that
+  the release lacks count, and a marker on routed nets alone that stands
+  after they were routed again from nothing is left to the sign-off
+  (run 12: four end-of-line markers on `net4185`, which the sign-off's
+  routing check passed).
+- The repair stage sizes and swaps flavours only, and gives the launching
+  flop of a setup miss a faster flavour where at least 10 ps of hold
+  stays from it (run 12: `u_rec_ingress.port_valid`, -9.4 to +5.2 ps).
+  Its buffering stopped on `[ERROR RSZ-0074]` on the routed database in
+  run 7, and `repair_timing` stopped with a segmentation fault in run 8
+  when no incremental global route was open. Revision 1.2's setup margin
+  at SS is +5.2 ps, against +5.9 ps in release 1.1.
 - A memory-test request under an intra loop that waits for the
   reconstruction port before taking a result locks up in both revisions.
   The interface specification (Memory test) makes taking every result a
@@ -234,6 +233,10 @@ stale-tag fix.
 | Sign-off of run 10's database | SIGNOFF FAIL: routing, DRC, LVS and setup fail, 26 checks pass, `[frozen]` among them; power 75.407 mW, IR 1.4992% | `runs/020-geometry-eco.rst` |
 | Project checks on run 10's database | scan shift, reset checks, floorplan, clock and model checks all pass | `runs/020-geometry-eco.rst` |
 | ECO run 11 (commit 9ac0c52, changed nets timed with their wires) | 532 cells added, 55 resized, 0 moved, 978 nets routed again; setup -15.4 ps at SS on 2 endpoints (`port_valid` to `sad_req`); sign-off fails on the same routing shorts, DRC and LVS as run 10 | `runs/020-geometry-eco.rst` |
+| ECO run 12 (route and repair stages at commit 40f0380: full rule check in the held route, kept wires, faster launching flop) | 532 cells added, 49 resized, 0 moved, 1,160 nets routed again; setup +5.2 ps at SS, hold +3.7 ps at FF | `runs/020-geometry-eco.rst` |
+| Sign-off of run 12's database (commit cb2e01b) | SIGNOFF PASS, 30 checks, `lock`, `[frozen]` and the goals (cells added at most 559, nets routed again at most 1,218) among them | `runs/020-geometry-eco.rst` |
+| Project checks on run 12's database | reset checks on the patched RTL and the final netlist, 16 of 16 scan chains, floorplan, clock targets, SRAM taps, timing models (2,240 arcs within 2 ps at SS and FF) all pass | `runs/020-geometry-eco.rst` |
+| IR hot spots on run 12's database | the eight spots of release 1.1 at the same places; none moved, three 0.01 mV deeper | `runs/020-geometry-eco.rst` |
 
 The ECO's patch comes from the synthesis of the patched RTL
 (`eco/netlist_diff.py`): 8 new flops, 388 combinational cells, 396 new
@@ -252,17 +255,27 @@ in a session of its own (`eco/held_wires.py`,
 `eco/geometry_held_route.tcl`) and copy only the changed nets' wires
 back (`eco/geometry_held.tcl`).
 
-| ECO figure (run 10, commit ca897ed, on the release database of the fresh clone at 683c233) | Result |
-|---|---|
-| Cells added | 519, 0 released cells moved, 92 resized (sign-off's `[frozen]` and the flow agree) |
-| Nets routed again | 965: 893 changed by stage A, 65 held ones that blocked them, and those that the repair stage changed (flow and `[frozen]` agree) |
-| Detailed route | 4 attempts of 6 passes around held wires, 0 router violations in the scratch session, 286 markers in the sign-off's routing check |
-| Setup at SS | -49.7 ps, total -1,899 ps, on 63 endpoints (release 1.1: +5.9 ps) |
-| Hold at FF | +2.3 ps (release 1.1 signed off: +3.7 ps) |
-| Power, IR on the power-virus run | 75.407 mW, 1.4992% (release 1.1: 75.344 mW, 1.4990%) |
+Revision 1.2 against release 1.1, from the sign-off of run 12's database
+(commit cb2e01b) and that of the fresh clone at 683c233, whose database
+the ECO starts from (`runs/020-geometry-eco.rst`, `runs/signoff.csv`):
 
-Setup and routing are not met, so revision 1.2 has no release figures yet,
-and its IR hot spots were not listed again.
+| Figure | Release 1.1 | Revision 1.2 |
+|---|---|---|
+| Cells added, removed, resized, moved | -- | 532, 0, 49, 0 (predicted from the patch's synthesis: 396 added) |
+| Nets routed again | -- | 1,160 by the `[frozen]` check (flow: 1,182, of them 271 held nets that blocked changed ones or met them within a rule; predicted at most 766) |
+| Setup at SS, TT, FF | +5.9, +139.8, +181.2 ps | +5.2, +138.6, +178.7 ps |
+| Hold at SS, TT, FF | +12.7, +10.0, +3.7 ps | +12.9, +9.7, +3.7 ps |
+| Placed cells, cell area | 76,247; 10,186 um2 | 76,779; 10,240 um2 |
+| Power on the power-virus run | 75.344 mW | 75.406 mW |
+| IR drop at 1.25 x that power | 1.4990% | 1.4992% |
+| Routing markers, DRC, LVS | none | none |
+
+The route stages hand the router only the changed nets: every other net
+is held as special wiring in a session of its own, each attempt is
+spliced back and checked by the router's full rule check, and held nets
+that a new marker names are routed in the next attempt with their wires
+kept (run 12: four attempts, 302, 38, 7 and 4 markers). Run 12's
+database has not yet been rebuilt from a fresh clone.
 
 ## Release 1.1
 
