@@ -324,6 +324,7 @@ make handoff       # GDS, LEF, setup and hold timing models for each corner, net
 make signoff       # release 1.1 from a clean checkout, then its checks and sign-off beside revision 1.2's ECO, checks and sign-off
 make eco-source    # revision 1.2's RTL and bench: the patches in eco/ applied to a copy in build/eco_geometry/
 make eco-geometry  # revision 1.2: synthesis of the patched RTL, the ECO on release 1.1's database, its GDS and views
+make signoff-geometry  # revision 1.2's ECO, the project's checks on its database, and its sign-off
 make mutant-equiv  # formal equivalence of the surviving mutants, one to two hours on one thread
 make mutant-equiv-geometry  # the same for revision 1.2's hand-made mutants, on the patched copy
 make formal-bad-inputs  # bounded runs of the source path and pop_clear checks on RTL that breaks each rule, which must fail
@@ -339,7 +340,11 @@ of checks and sign-off. The fresh clone of `runs/021-rebuild-683c233.rst`,
 on another 15-core machine with one proof job beside it, took 1 hour 23
 minutes to release 1.1's final database and 25 minutes more for its
 views, checks, sign-off and reports. The ECO of revision 1.2 and its
-sign-off run beside release 1.1's checks (`runs/020-geometry-eco.rst`).
+sign-off run beside release 1.1's checks (`runs/020-geometry-eco.rst`);
+its held routes and rule checks, each of some 20 to 25 GB, wait while
+release 1.1's sign-off runs (`build/signoff_release.running`). In run 12,
+on this 15-core machine alone, the ECO's route stage took 45 minutes, its
+repair stage 4, and its views, checks and sign-off 26.
 
 ## Layout of the repository
 
