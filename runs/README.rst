@@ -46,6 +46,7 @@ Date        Commit   Stage reached        WNS       TNS       Hold            Ov
 2026-12-24  ca897ed  ECO 1.2, run 10      -49.7 ps  -1899 ps  +2.3 ps at FF   --        286  --      10,238 um2 cells    020-geometry-eco.rst
 2026-12-24  9ac0c52  ECO 1.2, run 11      -15.4 ps  -19.4 ps  +2.3 ps at FF   --        288  --      10,240 um2 cells    020-geometry-eco.rst
 2026-12-24  cb2e01b  sign-off, ECO 1.2    +5.2 ps   0         +3.7 ps at FF   --        0    76,779  10,240 um2 cells    020-geometry-eco.rst
+2026-12-24  cb2e01b  sign-off, fresh      +5.9 ps   0         +3.7 ps at FF   0         0    --      10,186 um2 cells    022-rebuild-cb2e01b.rst
 ==========  =======  ===================  ========  ========  ==============  ========  ===  ======  ==================  =======================
 
 The bench and mutation runs that decided RTL changes are in

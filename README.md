@@ -163,9 +163,11 @@ of it is in `runs/019-mutant-draws.rst`.
   parity bit, so a core reset is needed between frames of different
   `FRAME_SIZE` or `FRAME_START` (interface specification, Registers).
   Revision 1.2 removes the rule in hardware (Release 1.2, below).
-- Revision 1.2 is signed off in this checkout only. The fresh-clone
-  `make signoff` of both releases side by side, with stage wall times,
-  is still to come: the run at 683c233 signed off release 1.1 but
+- Revision 1.2 is signed off in this checkout only. In the fresh-clone
+  `make signoff` of both releases at cb2e01b, release 1.1 gave SIGNOFF
+  PASS again (28 checks, `lock` included) with every project check, 1 h
+  34 min to its final database (`runs/022-rebuild-cb2e01b.rst`); the
+  ECO side had not ended when that record was written. Before it: the run at 683c233 signed off release 1.1 but
   stopped the ECO in stage A on a check of its own that counted the new
   registers (`runs/021-rebuild-683c233.rst`). Run 12's stage A database
   is run 11's, whose inputs have not changed since; the route and repair
