@@ -47,6 +47,8 @@ Date        Commit   Stage reached        WNS       TNS       Hold            Ov
 2026-12-24  9ac0c52  ECO 1.2, run 11      -15.4 ps  -19.4 ps  +2.3 ps at FF   --        288  --      10,240 um2 cells    020-geometry-eco.rst
 2026-12-24  cb2e01b  sign-off, ECO 1.2    +5.2 ps   0         +3.7 ps at FF   --        0    76,779  10,240 um2 cells    020-geometry-eco.rst
 2026-12-24  cb2e01b  sign-off, fresh      +5.9 ps   0         +3.7 ps at FF   0         0    --      10,186 um2 cells    022-rebuild-cb2e01b.rst
+2026-12-24  71f1d67  sign-off, fresh      +5.9 ps   0         +3.7 ps at FF   0         0    --      10,186 um2 cells    023-rebuild-71f1d67.rst
+2026-12-24  71f1d67  sign-off, fresh 1.2  +5.2 ps   0         +3.7 ps at FF   --        0    76,779  10,240 um2 cells    023-rebuild-71f1d67.rst
 ==========  =======  ===================  ========  ========  ==============  ========  ===  ======  ==================  =======================
 
 The bench and mutation runs that decided RTL changes are in
@@ -55,8 +57,10 @@ clean rebuild in ``009-ir-hot-spots.rst``, and that of the fresh-clone
 run at 3dec400 in ``016-ir-hot-spots.rst``. The power-virus run's unit
 activity, before and after its denser stimulus, is in
 ``017-power-virus-activity.rst``, and the mutant draws beyond the
-sign-off's own in ``019-mutant-draws.rst``; the fresh-clone run at 683c233 is in
-``021-rebuild-683c233.rst``. ``signoff.csv`` holds the
+sign-off's own in ``019-mutant-draws.rst``; the fresh-clone runs at 683c233,
+cb2e01b and 71f1d67 are in ``021-rebuild-683c233.rst``,
+``022-rebuild-cb2e01b.rst`` and ``023-rebuild-71f1d67.rst``, the last of
+them with both releases signed off. ``signoff.csv`` holds the
 figures of the sign-off of release 1.1's database with the present bench,
 written by ``signoff run --record``. The flow's
 figures are its own timing on extracted wires; the sign-off rows are the

@@ -16,9 +16,16 @@ fresh-clone run at commit 3dec400 (`runs/015-rebuild-3dec400.rst`):
 tables in orange, luma banks in green, cell density in blue, the M8 and
 M9 straps in red.
 
-**Status: release 1.1 signed off from a fresh clone; revision 1.2's ECO
-database signed off in this checkout (SIGNOFF PASS, run 12); the
-fresh-clone run of both releases is still to come.** One `make signoff` in a fresh clone of commit 3dec400, with an
+**Status: releases 1.1 and 1.2 both signed off in one fresh-clone run
+of commit 71f1d67 (SIGNOFF PASS for each, every project check passing;
+`runs/023-rebuild-71f1d67.rst`).** That `make signoff`, with an empty
+`build/` and 8 threads, rebuilt release 1.1 to its final database in
+1 hour 20 minutes, signed it off (28 checks, `lock` included), and beside
+it built revision 1.2's ECO and signed it off (30 checks, `lock`,
+`[frozen]` and the goals included), 3 hours 8 minutes in all. Every
+figure that `--record` writes came out equal to `runs/signoff.csv`.
+
+Before it, one `make signoff` in a fresh clone of commit 3dec400, with an
 empty `build/`, rebuilt the design from synthesis to the hand-off views
 and gave SIGNOFF PASS (`runs/015-rebuild-3dec400.rst`): 28 checks passed,
 with the lock compared, and frozen, antenna, rebuilt, levels, faults and
@@ -35,14 +42,14 @@ that database (Release 1.2, below). Its database of run 12 gave SIGNOFF
 PASS with its `[frozen]` table and goals (30 checks, `lock` included),
 and every project check passed on it (`runs/020-geometry-eco.rst`, run
 12, route and repair stages at commit 40f0380, sign-off at commit
-cb2e01b). It has not yet been rebuilt and signed off from a fresh clone,
-so it is not released.
+cb2e01b). The fresh clone of 71f1d67 rebuilt it with the same figures
+and signed it off, so it is released at that commit.
 
 | Release | Commit | What it is | Record |
 |---|---|---|---|
 | 1.0 | 41bc2b2 | first sign-off, on a stage-by-stage clean rebuild | `runs/008-clean-rebuild.rst` |
 | 1.1 | 3dec400 | SIGNOFF PASS from a fresh clone; the frozen RTL and flow | `runs/015-rebuild-3dec400.rst` |
-| 1.2 | not released (SIGNOFF PASS in the checkout at cb2e01b) | frame geometry change as an ECO on release 1.1's database | `runs/018-geometry-function.rst`, `runs/020-geometry-eco.rst` |
+| 1.2 | 71f1d67 | SIGNOFF PASS from a fresh clone, beside release 1.1's; frame geometry change as an ECO on release 1.1's database | `runs/023-rebuild-71f1d67.rst`, `runs/018-geometry-function.rst`, `runs/020-geometry-eco.rst` |
 
 A fresh clone holds no tags, so releases are named by commit.
 
@@ -163,15 +170,15 @@ of it is in `runs/019-mutant-draws.rst`.
   parity bit, so a core reset is needed between frames of different
   `FRAME_SIZE` or `FRAME_START` (interface specification, Registers).
   Revision 1.2 removes the rule in hardware (Release 1.2, below).
-- Revision 1.2 is signed off in this checkout only. In the fresh-clone
-  `make signoff` of both releases at cb2e01b, release 1.1 gave SIGNOFF
-  PASS again (28 checks, `lock` included) with every project check, 1 h
-  34 min to its final database (`runs/022-rebuild-cb2e01b.rst`); the
-  ECO side had not ended when that record was written. Before it: the run at 683c233 signed off release 1.1 but
-  stopped the ECO in stage A on a check of its own that counted the new
-  registers (`runs/021-rebuild-683c233.rst`). Run 12's stage A database
-  is run 11's, whose inputs have not changed since; the route and repair
-  stages ran at commit 40f0380.
+- The fresh-clone runs before 71f1d67 did not sign off revision 1.2:
+  the run at 683c233 stopped the ECO in stage A on a check of its own
+  that counted the new registers (`runs/021-rebuild-683c233.rst`), and
+  the run at cb2e01b signed off release 1.1 but ended with the session
+  before the ECO's sign-off (`runs/022-rebuild-cb2e01b.rst`). Only the
+  run at 71f1d67 signed off both.
+- The `rtl` check of both releases rests one compare point,
+  `u_recon_map.map_tag[0]`, on 20,000 random cycles and not on a proof
+  (`runs/023-rebuild-71f1d67.rst`).
 - The held route's scratch router does not see corner spacing or
   end-of-line rules against the special wiring that stands in for held
   nets, nor held wires over new cells (run 11: an empty report, 288
@@ -237,6 +244,7 @@ stale-tag fix.
 | ECO run 11 (commit 9ac0c52, changed nets timed with their wires) | 532 cells added, 55 resized, 0 moved, 978 nets routed again; setup -15.4 ps at SS on 2 endpoints (`port_valid` to `sad_req`); sign-off fails on the same routing shorts, DRC and LVS as run 10 | `runs/020-geometry-eco.rst` |
 | ECO run 12 (route and repair stages at commit 40f0380: full rule check in the held route, kept wires, faster launching flop) | 532 cells added, 49 resized, 0 moved, 1,160 nets routed again; setup +5.2 ps at SS, hold +3.7 ps at FF | `runs/020-geometry-eco.rst` |
 | Sign-off of run 12's database (commit cb2e01b) | SIGNOFF PASS, 30 checks, `lock`, `[frozen]` and the goals (cells added at most 559, nets routed again at most 1,218) among them | `runs/020-geometry-eco.rst` |
+| Fresh-clone `make signoff` of commit 71f1d67 | both releases SIGNOFF PASS, the ECO's lines and every sign-off figure equal to run 12's, every project check passing on both databases | `runs/023-rebuild-71f1d67.rst` |
 | Project checks on run 12's database | reset checks on the patched RTL and the final netlist, 16 of 16 scan chains, floorplan, clock targets, SRAM taps, timing models (2,240 arcs within 2 ps at SS and FF) all pass | `runs/020-geometry-eco.rst` |
 | IR hot spots on run 12's database | the eight spots of release 1.1 at the same places; none moved, three 0.01 mV deeper | `runs/020-geometry-eco.rst` |
 
@@ -259,7 +267,9 @@ back (`eco/geometry_held.tcl`).
 
 Revision 1.2 against release 1.1, from the sign-off of run 12's database
 (commit cb2e01b) and that of the fresh clone at 683c233, whose database
-the ECO starts from (`runs/020-geometry-eco.rst`, `runs/signoff.csv`):
+the ECO starts from (`runs/020-geometry-eco.rst`, `runs/signoff.csv`).
+The fresh clone of 71f1d67 gave every figure again to the last digit
+(`runs/023-rebuild-71f1d67.rst`).
 
 | Figure | Release 1.1 | Revision 1.2 |
 |---|---|---|
@@ -276,8 +286,8 @@ The route stages hand the router only the changed nets: every other net
 is held as special wiring in a session of its own, each attempt is
 spliced back and checked by the router's full rule check, and held nets
 that a new marker names are routed in the next attempt with their wires
-kept (run 12: four attempts, 302, 38, 7 and 4 markers). Run 12's
-database has not yet been rebuilt from a fresh clone.
+kept (run 12: four attempts, 302, 38, 7 and 4 markers, and the same in
+the fresh clone of 71f1d67).
 
 ## Release 1.1
 
@@ -344,9 +354,15 @@ minutes to release 1.1's final database and 25 minutes more for its
 views, checks, sign-off and reports. The ECO of revision 1.2 and its
 sign-off run beside release 1.1's checks (`runs/020-geometry-eco.rst`);
 its held routes and rule checks, each of some 20 to 25 GB, wait while
-release 1.1's sign-off runs (`build/signoff_release.running`). In run 12,
-on this 15-core machine alone, the ECO's route stage took 45 minutes, its
-repair stage 4, and its views, checks and sign-off 26.
+release 1.1's sign-off runs (`build/signoff_release.running`). The fresh
+clone of 71f1d67 (`runs/023-rebuild-71f1d67.rst`), on this 15-core
+machine alone, took 3 hours 8 minutes in all: 1 hour 20 minutes to
+release 1.1's final database (28 minutes of it in detailed route, 22 in
+the ECO stage), 23 minutes for its views, checks and sign-off, and 1 hour
+46 minutes for revision 1.2's side from the same point, of which 14
+minutes waiting for release 1.1's sign-off, 52 in the four held routes
+and their rule checks, 5 in repair and 23 in its views, checks and
+sign-off.
 
 ## Layout of the repository
 
