@@ -331,3 +331,8 @@ hold for both. These are the changes that you see:
   with revision 1.2's GDS, because the ECO adds cells and routes nets
   again. Port timing and power change by the figures that the README's
   Release 1.2 section gives.
+
+Release 1.2 is commit 71f1d67. One ``make signoff`` in a fresh clone of
+it built both hand-off folders and signed off both databases
+(``runs/023-rebuild-71f1d67.rst``). Each folder's ``MANIFEST.txt`` names
+the run and commit that made its views.
