@@ -60,7 +60,10 @@ activity, before and after its denser stimulus, is in
 sign-off's own in ``019-mutant-draws.rst``; the fresh-clone runs at 683c233,
 cb2e01b and 71f1d67 are in ``021-rebuild-683c233.rst``,
 ``022-rebuild-cb2e01b.rst`` and ``023-rebuild-71f1d67.rst``, the last of
-them with both releases signed off. ``signoff.csv`` holds the
+them with both releases signed off. ``history.rst`` keeps the release
+history: release 1.0, the fresh-clone runs, revision 1.2's ECO attempts,
+release 1.1's targets and results, and the tool workarounds.
+``signoff.csv`` holds the
 figures of the sign-off of release 1.1's database with the present bench,
 written by ``signoff run --record``. The flow's
 figures are its own timing on extracted wires; the sign-off rows are the
