@@ -7,11 +7,17 @@ fed from the bumps above it. These notes are for the chip team that places
 it. The function, ports and registers are in the specification and the
 interface specification.
 
-The figures below come from the sign-off run of release 1.1, one ``make
-signoff`` in a fresh clone (``runs/015-rebuild-3dec400.rst``). Every hand-off folder carries the same
-figures for the run that made its views, in ``reports/``, and where the two
-differ the folder's reports hold. Figures that rest on the SRAMs'
-typical-only models are marked as estimates.
+The figures below are those of release 1.2, the current release, and
+each names its run: the fresh-clone run at commit 71f1d67
+(``runs/023-rebuild-71f1d67.rst``) or run 12 of its ECO, signed off at
+commit cb2e01b (``runs/020-geometry-eco.rst``). Release 1.2 keeps release
+1.1's ports, pins, outline, placement and clock tree. Where no run record
+gives release 1.2's figure, the notes give release 1.1's, from its
+fresh-clone run at commit 3dec400 (``runs/015-rebuild-3dec400.rst``), and
+say so. Every hand-off folder carries the figures of the run that made its
+views in ``reports/``, and where the two differ the folder's reports hold.
+Figures that rest on the SRAMs' typical-only models are marked as
+estimates. The README gives every target against its result.
 
 Clocks
 ------
@@ -35,7 +41,7 @@ the pins, or compare the two pins' arrival times.
 
 Inside the block the two trees are built from their own pins and balanced
 against each other, so you balance only the pins. The insertion delay
-from each pin to its registers is:
+from each pin to its registers in release 1.1 (run 015) is:
 
 ======  ==================  ==================  =======================
 Corner  ``clk``, mean       ``ctl_clk``, mean   Spread over the flops
@@ -45,11 +51,12 @@ TT      206.6 ps            219.9 ps            49.4 ps, 25.2 ps
 FF      171.9 ps            183.7 ps            47.8 ps, 23.3 ps
 ======  ==================  ==================  =======================
 
-These are the sign-off's propagated arrivals (``reports/clocks.txt``). The
-flow's own report on the ECO database (``reports/clock_tree.txt``) gives
-late arrivals of at most 330.5 ps at SS, within the specification's 400 ps,
-and 7.0 ps between the two clocks' means at the registers of the paths
-between them (limit 15 ps).
+These are the sign-off's propagated arrivals (``reports/clocks.txt``),
+and release 1.2's folder holds its own. The flow's own report on release
+1.2's database (``reports/clock_tree.txt``) gives late arrivals of at most
+330.5 ps at SS (run 020), within the specification's 400 ps, and 7.9 ps
+between the two clocks' means at the registers of the paths between them
+(run 023, limit 15 ps). Release 1.1 gave 330.5 ps and 7.0 ps (run 015).
 
 Resets
 ------
@@ -80,7 +87,10 @@ Port timing
 
 Each budget is the time outside the block, in and out, counted from the
 mean clock arrival at the block's registers. Slack is the worst of the
-port paths in ``func`` (``reports/timing.txt`` has every mode and corner).
+port paths in ``func`` in release 1.1 (run 015), and ``reports/timing.txt``
+has every mode and corner. Release 1.2's sign-off passed every slack
+item, port paths included (54 of 54, run 020), and its folder's
+``reports/timing.txt`` gives the port slacks.
 
 =================  ==============  =====  ========  =======  =================  =================
 Interface          Ports           Edge   Clock     Budget   Setup at SS,       Hold at FF,
@@ -123,27 +133,30 @@ package has a smaller pad or another pitch, the drop figures no longer
 hold.
 
 The static drop inside the block, from the M9 pads to the cell pins at the
-slow corner (0.63 V), is:
+slow corner (0.63 V), is in release 1.2 (hot spots of run 020's sign-off):
 
 =========================  =======================  ==========================
-Rail                       Worst drop               Worst node
+Rail                       Worst drop               Worst spot
 =========================  =======================  ==========================
-VDD                        6.70 mV, 1.06%           ``clock_sink_buffer_154134``
-                                                    (109.0, 159.0)
-VSS                        7.55 mV, 1.20%           ``clock_sink_buffer_04119``
-                                                    (145.9, 158.8)
+VDD                        6.70 mV, 1.06%           (109.1, 159.0),
+                                                    nearest SRAM ``u_table_3``
+VSS                        7.56 mV, 1.20%           (145.9, 158.8),
+                                                    nearest SRAM ``u_bank_0``
 =========================  =======================  ==========================
 
 The limit is 3% of 0.63 V at 1.25 times the power-virus power, so 2.4% at
 the power itself. The power is that of the testbench's power-virus run
-(``+test=workload``), and at 1.25 times it the worst rail reaches 1.50%.
-Both worst nodes are on the north edge, above the top row of bumps. The
+(``+test=workload``), and at 1.25 times it the worst rail reaches 1.50%
+(1.4992%, run 023). Both worst spots are on the north edge, above the top
+row of bumps, at the places of release 1.1's worst nodes
+(``clock_sink_buffer_154134`` and ``clock_sink_buffer_04119``, run 015). The
 drop rests on the SRAM power below, so it is an estimate.
 Any drop in the package and in the chip grid above M9 is on top of these
 figures. ``reports/ir.txt`` has the worst nodes and the drop by floorplan
 band.
 
-Budget the power as follows (power-virus run, ``func``, slow corner):
+Budget the power as follows (power-virus run, ``func``, slow corner, release
+1.1, run 015):
 
 ==================================================  =========
 Part                                                Power
@@ -158,8 +171,8 @@ The SRAM figures are the specification's full-access power (Power). The
 IR run is more pessimistic, because it loads each SRAM with its model's
 Liberty power on the power-virus run (36.0 mW for the 12, an estimate) and
 adds the full-access figure on top, so it counts 46.8 mW for the SRAMs and
-75.4 mW in all (an estimate). The drop figures above are therefore upper
-bounds. The
+75.4 mW in all in release 1.1 (an estimate). Release 1.2 counts 75.406 mW
+in all (run 023). The drop figures above are therefore upper bounds. The
 activity comes from a run without cell delays, so glitch power is left
 out.
 
@@ -299,11 +312,14 @@ IR and power        Static drop only, with the bumps assumed above. SRAM power i
                     and counted twice (see Power and package).
 ==================  ========================================================================
 
-The thinnest margins are the setup slack of +4.9 ps at SS, on the path
-from the source port's valid register in ``u_src_ingress`` to the load
-enables of the source buffer in ``u_sig_gen``, and the hold slack of
-+3.0 ps at FF, on a scan shift path inside ``u_sig_update``. Neither path
-touches an SRAM.
+The thinnest margins of release 1.2 are the setup slack of +5.2 ps at SS
+and the hold slack of +3.7 ps at FF (run 023). Its folder's
+``reports/timing.txt`` names their paths. In release 1.1 (run 015), at
++5.9 ps and +3.7 ps, the worst setup path ran from ``u_sig_update.phase[1]``
+to the address register ``u_table_0.addr_q[1]``, and the worst hold path
+at FF from ``u_sig_update.rm_second[1][52]`` to
+``u_sig_update.rm_second[1][44]``, inside the signature updater. Neither
+path touches an SRAM.
 
 Revision 1.2
 ------------
@@ -329,8 +345,7 @@ hold for both. These are the changes that you see:
 * The hand-off folder is ``build/tonatiuh_ibc_geometry/handoff/``, with the
   same files as release 1.1's. Use its timing models, SPEF and netlists
   with revision 1.2's GDS, because the ECO adds cells and routes nets
-  again. Port timing and power change by the figures that the README's
-  Release 1.2 section gives.
+  again. Its ``reports/`` hold its port timing and power.
 
 Release 1.2 is commit 71f1d67. One ``make signoff`` in a fresh clone of
 it built both hand-off folders and signed off both databases
