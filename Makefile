@@ -241,9 +241,10 @@ check-scan: $(BUILD_DIR)/$(SCAN_DB)
 	CHECK_DB=$(SCAN_DB) SCAN_REPORT=$(SCAN_REPORT) $(OPENROAD) tests/cases/scan_chain_trace.tcl
 
 # Layout picture from the final DEF, or from the placed database before there is one
+# Set PICTURE_SPARES to a spare list to mark its clusters.
 PICTURE_DEF ?= $(if $(wildcard $(BUILD_DIR)/$(FINAL_STAGE).def),$(BUILD_DIR)/$(FINAL_STAGE).def,$(BUILD_DIR)/5_place.def)
 layout-picture: $(PICTURE_DEF)
-	klayout -zz -rd layout=$(PICTURE_DEF) -rd picture=runs/layout.png -r scripts/layout_picture.py
+	klayout -zz -rd layout=$(PICTURE_DEF) -rd picture=runs/layout.png $(if $(PICTURE_SPARES),-rd spares=$(PICTURE_SPARES)) -r scripts/layout_picture.py
 
 $(BUILD_DIR)/5_place.def: $(BUILD_DIR)/5_place.odb
 	$(OPENROAD) <(echo 'read_db $<; write_def $@') > $(BUILD_DIR)/logs/5_place_def.log 2>&1

@@ -1,5 +1,6 @@
 # Layout picture
 # klayout -zz -rd layout=build/tonatiuh_ibc/6_final.def -rd picture=runs/layout.png -r scripts/layout_picture.py
+# Add -rd spares=FILE to mark the spare clusters of a list with lines "instance cell x_um y_um cluster".
 
 import glob
 import os
@@ -17,11 +18,49 @@ STRAP_COLOR = (200, 60, 60)
 STRAP_WEIGHT = 0.12
 MACRO_COLORS = {"fakeram_256x128": (222, 150, 40), "fakeram7_256x32": (70, 150, 80)}
 OTHER_MACRO_COLOR = (120, 120, 120)
+SPARE_COLOR = (230, 0, 200)
+SPARE_BOX_PIXELS = 13
+LEGEND_PIXELS = 18
+
+# 5 x 7 glyphs for the legend line, one string a row
+GLYPHS = {
+    " ": ["00000"] * 7,
+    "(": ["00010", "00100", "01000", "01000", "01000", "00100", "00010"],
+    ")": ["01000", "00100", "00010", "00010", "00010", "00100", "01000"],
+    ",": ["00000", "00000", "00000", "00000", "00110", "00100", "01000"],
+    "0": ["01110", "10001", "10011", "10101", "11001", "10001", "01110"],
+    "1": ["00100", "01100", "00100", "00100", "00100", "00100", "01110"],
+    "2": ["01110", "10001", "00001", "00010", "00100", "01000", "11111"],
+    "3": ["11110", "00001", "00001", "01110", "00001", "00001", "11110"],
+    "4": ["00010", "00110", "01010", "10010", "11111", "00010", "00010"],
+    "5": ["11111", "10000", "11110", "00001", "00001", "10001", "01110"],
+    "6": ["00110", "01000", "10000", "11110", "10001", "10001", "01110"],
+    "7": ["11111", "00001", "00010", "00100", "01000", "01000", "01000"],
+    "8": ["01110", "10001", "10001", "01110", "10001", "10001", "01110"],
+    "9": ["01110", "10001", "10001", "01111", "00001", "00010", "01100"],
+    "A": ["01110", "10001", "10001", "11111", "10001", "10001", "10001"],
+    "C": ["01110", "10001", "10000", "10000", "10000", "10001", "01110"],
+    "E": ["11111", "10000", "10000", "11110", "10000", "10000", "11111"],
+    "L": ["10000", "10000", "10000", "10000", "10000", "10000", "11111"],
+    "P": ["11110", "10001", "10001", "11110", "10000", "10000", "10000"],
+    "R": ["11110", "10001", "10001", "11110", "10100", "10010", "10001"],
+    "S": ["01111", "10000", "10000", "01110", "00001", "00001", "11110"],
+    "T": ["11111", "00100", "00100", "00100", "00100", "00100", "00100"],
+    "U": ["10001", "10001", "10001", "10001", "10001", "10001", "01110"],
+}
 
 
 def log(message):
     print(message)
     sys.stdout.flush()
+
+
+def fail(message):
+    """Stop with exit code 1, since KLayout ends a SystemExit with a message with code 0."""
+    sys.stdout.flush()
+    sys.stderr.write("layout_picture: %s\n" % message)
+    sys.stderr.flush()
+    sys.exit(1)
 
 
 def read_lef_sizes(paths):
@@ -76,6 +115,29 @@ def read_def(path):
     return units, die, components, stripes
 
 
+def read_spares(path, die):
+    """Return {cluster: [(x, y), ...]} from a spare list, failing on any line it cannot read."""
+    clusters = {}
+    with open(path) as listing:
+        for number, line in enumerate(listing, 1):
+            words = line.split()
+            if not words or words[0].startswith("#"):
+                continue
+            if len(words) != 5:
+                fail("%s line %d: expected 'instance cell x_um y_um cluster', read %r"
+                     % (path, number, line.rstrip("\n")))
+            try:
+                x, y = float(words[2]), float(words[3])
+            except ValueError:
+                fail("%s line %d: coordinates %s %s are not numbers" % (path, number, words[2], words[3]))
+            if not (die[0] <= x <= die[2] and die[1] <= y <= die[3]):
+                fail("%s line %d: %s at (%g, %g) is outside the die" % (path, number, words[0], x, y))
+            clusters.setdefault(words[4], []).append((x, y))
+    if not clusters:
+        fail("no spare cell in %s" % path)
+    return clusters
+
+
 def blend(base, color, weight):
     return tuple(int(round(b + (c - b) * weight)) for b, c in zip(base, color))
 
@@ -94,9 +156,12 @@ def label_png(path, text):
 def main():
     def_path = globals().get("layout")
     picture = globals().get("picture") or "runs/layout.png"
+    spares_path = globals().get("spares")
     flow_home = os.environ.get("FLOW_HOME", "/opt/orfs/flow")
     if not def_path or not os.path.isfile(def_path):
-        raise SystemExit("layout_picture: no DEF given (-rd layout=FILE)")
+        fail("no DEF given (-rd layout=FILE)")
+    if spares_path is not None and not os.path.isfile(spares_path):
+        fail("no spare list %s" % spares_path)
 
     # Read the cell sizes and the design
     lef_paths = sorted(glob.glob(os.path.join(flow_home, "platforms/asap7/lef/asap7sc7p5t_28_*_1x_220121a.lef")))
@@ -105,6 +170,10 @@ def main():
     log("layout_picture: read %d cell sizes from %d LEFs" % (len(sizes), len(lef_paths)))
     units, die, components, stripes = read_def(def_path)
     log("layout_picture: %d components and %d power stripes in %s" % (len(components), len(stripes), def_path))
+    spares = read_spares(spares_path, die) if spares_path else {}
+    if spares:
+        log("layout_picture: %d spare clusters, %d cells, in %s"
+            % (len(spares), sum(len(cells) for cells in spares.values()), spares_path))
 
     die_width = die[2] - die[0]
     die_height = die[3] - die[1]
@@ -134,7 +203,7 @@ def main():
         row = min(rows - 1, int((y - die[1] + cell_height / 2) / BIN_UM))
         density[row][column] += cell_width * cell_height / (BIN_UM * BIN_UM)
     if missing:
-        raise SystemExit("layout_picture: no LEF size for %s" % ", ".join(sorted(missing)[:5]))
+        fail("no LEF size for %s" % ", ".join(sorted(missing)[:5]))
 
     # Paint cell density, then straps, then macros, then the die edge
     image = [[(255, 255, 255)] * width for _ in range(height)]
@@ -169,10 +238,46 @@ def main():
                 on_edge = py in (top, bottom - 1) or px in (left, right - 1)
                 image[py][px] = edge if on_edge else color
 
+    # Mark each spare cluster by a box at its cells' centroid
+    half = SPARE_BOX_PIXELS // 2
+    for cluster in sorted(spares):
+        cells = spares[cluster]
+        x = sum(cell[0] for cell in cells) / len(cells)
+        y = sum(cell[1] for cell in cells) / len(cells)
+        centre_x = int((x - die[0]) * scale)
+        centre_y = int((die[3] - y) * scale)
+        for py in range(max(0, centre_y - half), min(height, centre_y + half + 1)):
+            for px in range(max(0, centre_x - half), min(width, centre_x + half + 1)):
+                ring = max(abs(px - centre_x), abs(py - centre_y))
+                if ring >= half - 1 or ring <= 1:
+                    image[py][px] = SPARE_COLOR
+
     for px in range(width):
         image[0][px] = image[height - 1][px] = (0, 0, 0)
     for py in range(height):
         image[py][0] = image[py][width - 1] = (0, 0, 0)
+
+    # Add the legend line under the die for the spare clusters
+    if spares:
+        text = "SPARE CLUSTERS (%d CLUSTERS, %d CELLS)" % (len(spares), sum(len(cells) for cells in spares.values()))
+        strip = [[(255, 255, 255)] * width for _ in range(LEGEND_PIXELS)]
+        top = (LEGEND_PIXELS - SPARE_BOX_PIXELS) // 2
+        for py in range(SPARE_BOX_PIXELS):
+            for px in range(SPARE_BOX_PIXELS):
+                ring = max(abs(px - half), abs(py - half))
+                if ring >= half - 1 or ring <= 1:
+                    strip[top + py][4 + px] = SPARE_COLOR
+        left = 4 + SPARE_BOX_PIXELS + 6
+        top = (LEGEND_PIXELS - 7) // 2
+        for character in text:
+            for row, bits in enumerate(GLYPHS[character]):
+                for column, bit in enumerate(bits):
+                    if bit == "1":
+                        strip[top + row][left + column] = (0, 0, 0)
+            left += 6
+        image += strip
+        height += LEGEND_PIXELS
+        log("layout_picture: legend: spare cluster box, %s" % text.lower())
 
     # Write the PNG
     buffer = pya.PixelBuffer(width, height)
@@ -180,7 +285,10 @@ def main():
         for px, (red, green, blue) in enumerate(image[py]):
             buffer.set_pixel(px, py, 0xFF000000 | (red << 16) | (green << 8) | blue)
     buffer.write_png(picture)
-    label_png(picture, "Written by scripts/layout_picture.py from " + os.path.basename(def_path))
+    label = "Written by scripts/layout_picture.py from " + os.path.basename(def_path)
+    if spares:
+        label += " with the spare clusters of " + os.path.basename(spares_path)
+    label_png(picture, label)
     log("layout_picture: wrote %s, %d x %d pixels, %d bytes" % (picture, width, height, os.path.getsize(picture)))
 
 

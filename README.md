@@ -140,7 +140,7 @@ make mutant-equiv  # formal equivalence of the surviving mutants, one to two hou
 make mutant-equiv-geometry  # the same for revision 1.2's hand-made mutants, on the patched copy
 make formal-bad-inputs  # bounded runs of the source path and pop_clear checks on RTL that breaks each rule, which must fail
 make virus-activity  # unit activity of the power-virus run against the specification's ceilings
-make layout-picture  # runs/layout.png from a DEF
+make layout-picture  # runs/layout.png from the final DEF, with the spare clusters of PICTURE_SPARES=FILE marked if given
 ```
 
 Results go to `build/tonatiuh_ibc/`, one database a stage, and revision
