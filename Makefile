@@ -136,7 +136,7 @@ GDS_FILES = $(foreach tag,$(FLAVOR_TAGS),$(FLOW_HOME)/platforms/asap7/gds/asap7s
 
 # Each GDS follows its database's content through a key, since the ECO's sub-makes take the database as made (-o)
 # and a GDS judged by dates alone stayed that of an earlier run.
-GDS_STAGES := 6_final 7_eco 7_1_hold 8_geometry
+GDS_STAGES := 6_final 7_eco 7_1_hold 8_geometry 9_spares
 $(foreach stage,$(GDS_STAGES),$(BUILD_DIR)/$(stage).gds.key): $(BUILD_DIR)/%.gds.key: $(BUILD_DIR)/%.odb FORCE
 	$(call write_key)
 
@@ -176,7 +176,7 @@ HANDOFF_MODELS = $(foreach corner,$(HANDOFF_CORNERS),$(foreach check,setup hold,
 handoff: $(BUILD_DIR)/handoff/$(DESIGN).lef $(HANDOFF_MODELS)
 
 # The final and ECO stages write the SPEF beside their database, so this rule only checks that it is there
-$(BUILD_DIR)/6_final.spef $(BUILD_DIR)/7_eco.spef $(BUILD_DIR)/7_1_hold.spef $(BUILD_DIR)/8_geometry.spef: $(BUILD_DIR)/%.spef: $(BUILD_DIR)/%.odb
+$(BUILD_DIR)/6_final.spef $(BUILD_DIR)/7_eco.spef $(BUILD_DIR)/7_1_hold.spef $(BUILD_DIR)/8_geometry.spef $(BUILD_DIR)/9_spares.spef: $(BUILD_DIR)/%.spef: $(BUILD_DIR)/%.odb
 	@test -f $@
 
 $(BUILD_DIR)/handoff.key: flow/handoff.tcl $(FLOW_COMMON) $(CONSTRAINTS) $(BUILD_DIR)/$(FINAL_STAGE).odb \
@@ -380,15 +380,18 @@ check-clock-taps-fault: $(BUILD_DIR)/$(FINAL_STAGE).odb
 	@echo "check-clock-taps-fault: the check failed on the moved SRAM, as it must"
 
 # Everything from a clean checkout: release 1.1 to its final database, then side by side its views, checks and
-# sign-off, and revision 1.2's ECO with its own views, checks and sign-off
+# sign-off, revision 1.2's ECO with its own views, checks and sign-off, and release 1.3's ECO on revision 1.2's
+# database with its own
+# Release 1.3's held routes wait until revision 1.2's sign-off has ended (build/signoff_geometry.running).
 # Each side's sign-off takes six threads, and the ECO's routing its eight, within the machine's fifteen cores.
 # The ECO's held routes and rule checks wait while release 1.1's sign-off runs (build/signoff_release.running),
 # since each of them and the sign-off's routing check need some 20 to 25 GB.
 # The final database is taken as made in the two sides, so that they do not both check its stages' keys.
 signoff: $(BUILD_DIR)/7_1_hold.odb
 	rm -f build/signoff_release.running
-	$(MAKE) -k -j 2 --output-sync=recurse -o $(BUILD_DIR)/7_1_hold.odb -o $(BUILD_DIR)/7_1_hold.spef \
-	  signoff-release signoff-geometry
+	touch build/signoff_geometry.running
+	$(MAKE) -k -j 3 --output-sync=recurse -o $(BUILD_DIR)/7_1_hold.odb -o $(BUILD_DIR)/7_1_hold.spef \
+	  signoff-release signoff-geometry signoff-spares
 
 # Release 1.1: the flow to the ECO's GDS, the hand-off views, the project's own checks on the final netlist, and
 # the whole sign-off with its figures recorded
@@ -563,6 +566,59 @@ signoff-geometry: eco-geometry
 	$(GEOMETRY_MAKE) -k RESET_X_FINAL_DIR=build/reset_x_final_geometry SCAN_SHIFT_DIR=build/scan_shift_geometry \
 	  reset-x-geometry scan-shift reset-x-final check-final check-models || status=1; \
 	signoff run signoff/$(DESIGN)_geometry.toml -j 6 --record || status=1; \
+	rm -f build/signoff_geometry.running; \
 	$(GEOMETRY_MAKE) SIGNOFF_NAME=$(DESIGN)_geometry handoff-reports || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff-geometry: a check failed, see above"; fi; \
+	exit $$status
+
+# Release 1.3: spare clusters added by an ECO on revision 1.2's final database, in a build folder of its own
+# Revision 1.2's stages and inputs stay as they are; this stage only reads its final database.
+SPARES_DIR := build/$(DESIGN)_spares
+
+define run_spares_stage
+	@mkdir -p $(SPARES_DIR)/logs $(SPARES_DIR)/reports
+	@echo "== $(2)"
+	@$(1) > $(SPARES_DIR)/logs/$(2).log 2>&1 || { tail -40 $(SPARES_DIR)/logs/$(2).log; echo "$(2) failed, see $(SPARES_DIR)/logs/$(2).log"; exit 1; }
+	@grep -E '^(Revision|Release|Keep-outs|Clusters|Spares|Fillers|Tie nets|ECO|Change|Corner|Wrote)' $(SPARES_DIR)/logs/$(2).log || true
+endef
+
+.PHONY: eco-spares
+
+# Cluster placement, fillers taken out under them, tie nets and their global route
+$(SPARES_DIR)/9_0_spares_place.key: eco/spares.tcl eco/spares_settings.tcl $(FLOW_COMMON) $(GEOMETRY_DIR)/8_geometry.odb FORCE
+	$(call write_key)
+
+$(SPARES_DIR)/9_0_spares_place.odb: $(SPARES_DIR)/9_0_spares_place.key
+	$(call run_spares_stage,BUILD_DIR=$(SPARES_DIR) GEOMETRY_DIR=$(GEOMETRY_DIR) $(OPENROAD) eco/spares.tcl,9_0_spares_place)
+
+# Detailed route of the tie nets around held wires, fill, extraction and the count of the change
+$(SPARES_DIR)/9_spares.key: eco/spares_route.tcl eco/spares_settings.tcl eco/geometry_held.tcl eco/geometry_held_route.tcl \
+    eco/geometry_extract.tcl eco/geometry_check.tcl eco/held_wires.py eco/routing_markers.py flow/hold_swap.tcl \
+    scripts/clock_report.tcl $(CORNER_COMMON) $(SPARES_DIR)/9_0_spares_place.odb $(GEOMETRY_DIR)/8_geometry.odb FORCE
+	$(call write_key)
+
+$(SPARES_DIR)/9_spares.odb: $(SPARES_DIR)/9_spares.key
+	$(call run_spares_stage,BUILD_DIR=$(SPARES_DIR) GEOMETRY_DIR=$(GEOMETRY_DIR) $(OPENROAD) eco/spares_route.tcl,9_spares)
+
+# Release 1.3's database, GDS, hand-off views and its list of spare cells
+SPARES_MAKE = $(MAKE) BUILD_DIR=$(SPARES_DIR) FINAL_STAGE=9_spares -o $(SPARES_DIR)/9_spares.odb
+SPARES_LIST := $(SPARES_DIR)/reports/spare_cells.txt
+.PHONY: signoff-spares
+
+eco-spares: $(SPARES_DIR)/9_spares.odb
+	$(SPARES_MAKE) $(SPARES_DIR)/9_spares.gds handoff
+	SPARE_DB=$(SPARES_DIR)/9_spares.odb SPARE_LIST_OUT=$(SPARES_LIST) $(OPENROAD) scripts/spare_list.tcl
+	cp $(SPARES_LIST) $(SPARES_DIR)/handoff/$(DESIGN)_spare_cells.txt
+
+# Release 1.3's project checks and sign-off; a failing check does not stop the rest, and the target fails at the end
+# Its route waits for revision 1.2's sign-off to end (build/signoff_geometry.running, which make signoff sets
+# at its start), since that sign-off's routing check and the held route each need some 20 to 25 GB.
+signoff-spares: eco-spares
+	@status=0; \
+	$(SPARES_MAKE) -k RESET_X_FINAL_DIR=build/reset_x_final_spares SCAN_SHIFT_DIR=build/scan_shift_spares \
+	  scan-shift reset-x-final check-final check-models || status=1; \
+	$(MAKE) -k check-spares check-spares-faults spares-fix-case spares-fix-case-fault || status=1; \
+	signoff run signoff/$(DESIGN)_spares.toml -j 6 --record || status=1; \
+	$(SPARES_MAKE) SIGNOFF_NAME=$(DESIGN)_spares handoff-reports || status=1; \
+	if [ $$status -ne 0 ]; then echo "make signoff-spares: a check failed, see above"; fi; \
 	exit $$status

@@ -660,6 +660,115 @@ From west to east:
 Clock, reset and test pins are on the north edge between the macro pairs.
 Signals route on M1 to M7, and M8 and M9 carry power only.
 
+Spare cells (release 1.3)
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 1.3 adds clusters of spare cells to revision 1.2's final layout,
+so that a fix found after the masks are made can be wired from them by a
+change of the metal and via layers alone. Every spare input is tied low and
+every spare output is open, so the spares change no function, and the RTL,
+the bench and the ``ID`` value are those of revision 1.2.
+
+Each cluster holds the same 22 cells. The mix covers what a metal-only
+change usually needs: inversion and buffering, two-input NAND and NOR, one
+AOI and one OAI (an AOI22 with one pair tied makes an AOI21, and with its
+inputs paired it makes a 2:1 multiplexer with an inverted output), an
+XNOR for compares, and a scan flop.
+
+==========  =====  ==========  ================================================
+Cell        Count  Width (um)  Use
+==========  =====  ==========  ================================================
+SDFHx1      1      1.350       a register, on a chain by metal alone
+XNOR2xp5    1      0.486       bit compares
+AOI22xp5    2      0.324       AND-OR terms, multiplexers
+OAI22xp5    2      0.324       OR-AND terms
+BUFx2       2      0.270       a longer wire, a hold delay
+INVx2       4      0.216       inversions
+NAND2xp5    4      0.216       two-input terms
+NOR2xp33    4      0.216       two-input terms
+TIEHIx1     1      0.162       a constant 1 for a later change
+TIELOx1     1      0.162       the cluster's tie net
+==========  =====  ==========  ================================================
+
+A cluster takes 6.588 um of row and 1.779 um2. Clusters whose centre lies
+in the south band, below y = 20 um, use RVT cells, because they stand
+among the ``ctl_clk`` registers of ``axil_regs``, whose paths keep most of
+their 1886 ps period, and RVT leaks less. All other clusters use LVT cells,
+the flavour of the core clock's flops. No spare is SLVT.
+
+Tie-offs
+^^^^^^^^
+
+The cluster's TIELOx1 drives one net, ``spare_<cluster>_tie_low``, to
+every input of the cluster's other cells, the flop's ``D``, ``SI``, ``SE``
+and ``CLK`` included. The TIEHIx1 output and every other output are left
+open. A fix cuts the pins that it uses off the tie net and wires them. To
+use the flop, connect ``CLK`` to the nearest leaf net of its domain's clock
+tree (``eco_clock.txt`` and the clock report name the leaves), and put it
+on a chain by wiring ``SI`` from a flop of that chain, ``SE`` to the chain's
+scan enable and its ``QN`` to the next flop's ``SI``. Note that a spare flop
+added to a chain changes the chain length in the scan report, which the
+scan shift check then reads.
+
+Spare gates and tie cells are marked dont_touch in the database, so that
+repair leaves them alone. The spare flops are not, because the clock tree
+builder stops on a dont_touch flop.
+
+Placement
+^^^^^^^^^
+
+A grid of 10 by 7 cells is laid over the core (22.55 by 22.83 um), with a
+cluster at the centre of each. A centre that falls in an SRAM halo moves
+to the nearest free point along its row or column, which puts it in a macro
+channel or beside the macro. One more cluster stands at the centroid of the
+control cells in each grid cell that holds at least 40 cells of
+``axil_regs``, ``mbist``, ``search_ctl``, ``rec_ingress``, ``src_ingress``
+or ``vec_egress``. That gives 70 grid clusters and 22 control clusters, 92
+in all (``c000`` to ``c091``), 14 of them RVT in the south band. The cells
+of a cluster go on the free sites nearest its centre, widest first, within
+6 um (twice that where none is free). A site is taken only where each pin
+of the cell has a free stretch of an M2 track over its M1 shape, clear of
+revision 1.2's wires and via pads by the M2 spacing and width, so that the
+tie net can reach every pin now and a later change can reach it again. The
+fillers under the spares are taken out, and the rows are filled again
+around them.
+
+Clusters stay out of the SRAM halos, each macro's box grown by 2 um:
+
+======  ==============  =======  =======  =======  =======
+Macro   Instance        x0 (um)  y0 (um)  x1 (um)  y1 (um)
+======  ==============  =======  =======  =======  =======
+S0      ``u_table_0``    29.914   76.000   50.634  164.000
+S1      ``u_table_1``    58.210   76.000   78.930  164.000
+S2      ``u_table_2``    81.376   76.000  102.096  164.000
+S3      ``u_table_3``   109.672   76.000  130.392  164.000
+L0      ``u_bank_0``    132.892  118.000  145.252  164.000
+L1      ``u_bank_1``    149.038  118.000  161.398  164.000
+L2      ``u_bank_2``    163.888  118.000  176.248  164.000
+L3      ``u_bank_3``    180.034  118.000  192.394  164.000
+L4      ``u_bank_4``    132.892   55.984  145.252  101.984
+L5      ``u_bank_5``    149.038   55.984  161.398  101.984
+L6      ``u_bank_6``    163.888   55.984  176.248  101.984
+L7      ``u_bank_7``    180.034   55.984  192.394  101.984
+======  ==============  =======  =======  =======  =======
+
+Every placed standard cell must lie within 17 um of a cluster centre (the
+centroid of its cells). Cells in the narrow macro channels, the gaps
+between two macros within the height that both span, must lie within 19 um,
+because the gaps between banks leave only 2.5 um outside the halos, where
+no cluster fits. The floorplan check measures both.
+
+Size
+^^^^
+
+The 92 clusters hold 2,024 cells of 163.6 um2, 1.6% of revision 1.2's
+10,239.7 um2 of standard cells (taps and fill aside). Their leakage is
+about 9 uW at the slow corner (OpenSTA on the placed ECO database, with its
+default state probabilities), against revision 1.2's 75.4 mW of total power
+on the power virus. The spares are named ``spare_<cluster>_<kind>_<index>`` (for
+example ``spare_c004_nor2_3``), and every count of cells in the run records
+gives them apart from the design's cells.
+
 Power
 -----
 
