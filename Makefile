@@ -565,3 +565,46 @@ signoff-geometry: eco-geometry
 	$(GEOMETRY_MAKE) SIGNOFF_NAME=$(DESIGN)_geometry handoff-reports || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff-geometry: a check failed, see above"; fi; \
 	exit $$status
+
+# Release 1.3 spare cells: their list, the floorplan check with the spare rules, and the spare fault cases
+# A fault case marked "# list: fault" is checked against the list of its own database, because the stage would
+# have listed its fault. The others are checked against the release's list. Every case must fail its own rule
+# and no other, so the cases run on a database that passes the check.
+SPARES_DB ?= build/$(DESIGN)_spares/9_spares.odb
+SPARE_LIST ?= build/$(DESIGN)_spares/reports/spare_cells.txt
+SPARES_FAULT_DIR ?= build/spares_faults
+.PHONY: spare-list check-spares check-spares-faults
+
+spare-list: $(SPARE_LIST)
+
+$(SPARE_LIST): $(SPARES_DB) scripts/spare_list.tcl eco/spares_settings.tcl
+	@mkdir -p $(@D)
+	SPARE_DB=$(SPARES_DB) SPARE_LIST_OUT=$@ $(OPENROAD) scripts/spare_list.tcl
+
+check-spares: $(SPARES_DB) $(SPARE_LIST)
+	CHECK_DB=$(SPARES_DB) SPARE_LIST=$(SPARE_LIST) $(OPENROAD) scripts/check_floorplan.tcl
+
+check-spares-faults: $(SPARES_DB) $(SPARE_LIST)
+	@mkdir -p $(SPARES_FAULT_DIR)
+	@for fault in tests/cases/spare_fault_*.tcl; do \
+	  name=$$(basename $$fault .tcl); \
+	  log=$(SPARES_FAULT_DIR)/$$name; \
+	  echo "== $$name"; \
+	  FAULT_IN=$(SPARES_DB) FAULT_OUT=$$log.odb $(OPENROAD) $$fault > $$log.log 2>&1 || { tail -20 $$log.log; exit 1; }; \
+	  list=$(SPARE_LIST); \
+	  if grep -q '^# list: fault' $$fault; then \
+	    list=$$log.txt; \
+	    SPARE_DB=$$log.odb SPARE_LIST_OUT=$$list $(OPENROAD) scripts/spare_list.tcl >> $$log.log 2>&1 || { tail -20 $$log.log; exit 1; }; \
+	  fi; \
+	  if CHECK_DB=$$log.odb SPARE_LIST=$$list $(OPENROAD) scripts/check_floorplan.tcl > $$log.check.log 2>&1; then \
+	    cat $$log.check.log; echo "$$name: the check passed a faulty design"; exit 1; \
+	  fi; \
+	  expected=$$(sed -n 's/^# expect: //p' $$fault); \
+	  grep -q "^FAIL $$expected" $$log.check.log || { cat $$log.check.log; echo "$$name: no FAIL $$expected"; exit 1; }; \
+	  grep "^FAIL" $$log.check.log; \
+	  if grep "^FAIL" $$log.check.log | grep -qv "^FAIL $$expected"; then \
+	    echo "$$name: other rules failed too"; exit 1; \
+	  fi; \
+	  rm -f $$log.odb; \
+	done
+	@echo "check-spares-faults: every case failed its own rule and no other"

@@ -647,8 +647,8 @@ if {$spare_check} {
   verdict "spare distance: $figures" $faults
 
   # Router access of every spare signal pin
-  # The points that the last detailed route left on the connected pins are read first, since pin_access replaces
-  # them. Then pin_access runs on the database as given, with a net of its own on every open spare pin, because
+  # The points stored on the connected pins by the last pin access, which every detailed route runs, are read
+  # first, since pin_access replaces them. Then pin_access runs on the database as given, with a net of its own on every open spare pin, because
   # it gives a point only to a pin on a net. Pin access works from the cell's pin shapes, its neighbours in the
   # row and the track grid. It does not see blockages, special wires or routed wires over a pin (an M1 and M2
   # blockage, an M2 stripe and an M2 wire over an inverter's input each left its point), so a wire over a spare
@@ -670,7 +670,7 @@ if {$spare_check} {
       if {[llength [$iterm getPrefAccessPoints]]} {
         incr routed
       } else {
-        lappend faults "$name/[[$iterm getMTerm] getName] has no access point from the route"
+        lappend faults "$name/[[$iterm getMTerm] getName] has no stored access point"
       }
     }
   }
@@ -700,7 +700,7 @@ if {$spare_check} {
     lappend faults "no spare signal pin in the database"
   }
   verdict [format "spare pin access: %d of %d spare signal pins with a point from pin_access (%.0f s),\
-    %d of %d connected pins with the point of the last route" $found $pins \
+    %d of %d connected pins with a stored point" $found $pins \
     [expr {([clock milliseconds] - $start) / 1000.0}] $routed $connected] $faults
 }
 
