@@ -647,16 +647,17 @@ if {$spare_check} {
   verdict "spare distance: $figures" $faults
 
   # Router access of every spare signal pin
-  # The points stored on the connected pins by the last pin access, which every detailed route runs, are read
-  # first, since pin_access replaces them. Then pin_access runs on the database as given, with a net of its own on every open spare pin, because
-  # it gives a point only to a pin on a net. Pin access works from the cell's pin shapes, its neighbours in the
-  # row and the track grid. It does not see blockages, special wires or routed wires over a pin (an M1 and M2
-  # blockage, an M2 stripe and an M2 wire over an inverter's input each left its point), so a wire over a spare
-  # pin is left to the DRC. The spares' dont-touch marks are cleared for the probe nets, in memory only.
+  # pin_access runs on the database as given, and every spare signal pin must get a point. It gives a point only
+  # to a pin on a net, so every open spare pin first gets a net of its own (the dont-touch marks are cleared for
+  # that, in memory only). Pin access works from the cell's pin shapes, its neighbours in the row and the track
+  # grid. It does not see blockages, special wires or routed wires over a pin (an M1 and M2 blockage, an M2 stripe
+  # and an M2 wire over an inverter's input each left its point), so a wire over a spare pin is left to the DRC.
+  # The points stored before the run are counted and not judged, because the spares' route splices its wires
+  # into the database from a held route and stores no point for the spares.
   set faults {}
   set pins 0
   set connected 0
-  set routed 0
+  set stored 0
   set open_pins {}
   foreach {inst name} [array get spare] {
     foreach iterm [$inst getITerms] {
@@ -668,9 +669,7 @@ if {$spare_check} {
       }
       incr connected
       if {[llength [$iterm getPrefAccessPoints]]} {
-        incr routed
-      } else {
-        lappend faults "$name/[[$iterm getMTerm] getName] has no stored access point"
+        incr stored
       }
     }
   }
@@ -701,7 +700,7 @@ if {$spare_check} {
   }
   verdict [format "spare pin access: %d of %d spare signal pins with a point from pin_access (%.0f s),\
     %d of %d connected pins with a stored point" $found $pins \
-    [expr {([clock milliseconds] - $start) / 1000.0}] $routed $connected] $faults
+    [expr {([clock milliseconds] - $start) / 1000.0}] $stored $connected] $faults
 }
 
 puts "$passed passed, $failed failed"
