@@ -444,23 +444,28 @@ if {$spare_check} {
     }
   }
 
-  # No open spare input, every signal input on its cluster's tie net and nothing else on that net
+  # No open spare input, every signal input on the tie net that the tie-offs give and nothing else on those nets
   # An input on a clock or chain net is left to the next rule.
   set faults {}
   set tied 0
+  set tie_masters {tie_low TIELOx1 tie_high TIEHIx1}
   dict for {cluster insts} $members {
-    set tie [$block findNet ${spare_prefix}_${cluster}_tie_low]
-    if {$tie eq "NULL"} {
-      lappend faults "cluster $cluster has no tie net ${spare_prefix}_${cluster}_tie_low"
-    } else {
+    set ties {}
+    foreach {kind tie_master} $tie_masters {
+      set tie [$block findNet ${spare_prefix}_${cluster}_$kind]
+      if {$tie eq "NULL"} {
+        lappend faults "cluster $cluster has no tie net ${spare_prefix}_${cluster}_$kind"
+        continue
+      }
+      dict set ties $kind $tie
       set drivers {}
       foreach iterm [$tie getITerms] {
         set inst [$iterm getInst]
         set pin "[$inst getName]/[[$iterm getMTerm] getName]"
         if {[$iterm getIoType] eq "OUTPUT"} {
           lappend drivers $pin
-          if {$inst ni $insts || ![regexp {^TIE(LO|HI)x1_} [[$inst getMaster] getName]]} {
-            lappend faults "[$tie getName] is driven by $pin, not by a tie cell of cluster $cluster"
+          if {$inst ni $insts || ![string match ${tie_master}_* [[$inst getMaster] getName]]} {
+            lappend faults "[$tie getName] is driven by $pin, not by the $tie_master of cluster $cluster"
           }
         } elseif {$inst ni $insts} {
           lappend faults "[$tie getName] has a load outside cluster $cluster, $pin"
@@ -474,16 +479,18 @@ if {$spare_check} {
       }
     }
     foreach inst $insts {
+      set stem [regsub {_ASAP7_75t_\w+$} [[$inst getMaster] getName] {}]
+      set kind [expr {$stem in $spare_tie_high_stems ? "tie_high" : "tie_low"}]
       foreach iterm [$inst getITerms] {
         if {[$iterm getIoType] ne "INPUT" || [$iterm getSigType] in {POWER GROUND}} continue
         set net [$iterm getNet]
         set pin "[$inst getName]/[[$iterm getMTerm] getName]"
         if {$net eq "NULL"} {
           lappend faults "$pin is open"
-        } elseif {$net eq $tie} {
+        } elseif {[dict exists $ties $kind] && $net eq [dict get $ties $kind]} {
           incr tied
         } elseif {![dict exists $clock_nets $net] && ![dict exists $chain_nets $net]} {
-          lappend faults "$pin is on [$net getName], not on its tie net"
+          lappend faults "$pin is on [$net getName], not on its ${kind} net"
         }
       }
     }
@@ -497,7 +504,7 @@ if {$spare_check} {
   set faults {}
   set clear 0
   dict for {cluster insts} $members {
-    set tie [$block findNet ${spare_prefix}_${cluster}_tie_low]
+    set ties [list [$block findNet ${spare_prefix}_${cluster}_tie_low] [$block findNet ${spare_prefix}_${cluster}_tie_high]]
     foreach inst $insts {
       foreach iterm [$inst getITerms] {
         if {[$iterm getSigType] in {POWER GROUND}} continue
@@ -509,7 +516,7 @@ if {$spare_check} {
           lappend faults "$pin is on the clock net [$net getName]"
         } elseif {[dict exists $chain_nets $net]} {
           lappend faults "$pin is on the scan chain net [$net getName]"
-        } elseif {[$iterm getIoType] eq "OUTPUT" && $net ne $tie} {
+        } elseif {[$iterm getIoType] eq "OUTPUT" && $net ni $ties} {
           set loads [llength [$net getBTerms]]
           foreach other [$net getITerms] {
             if {$other ne $iterm && [$other getIoType] ne "OUTPUT"} {
@@ -701,6 +708,28 @@ if {$spare_check} {
   verdict [format "spare pin access: %d of %d spare signal pins with a point from pin_access (%.0f s),\
     %d of %d connected pins with a stored point" $found $pins \
     [expr {([clock milliseconds] - $start) / 1000.0}] $stored $connected] $faults
+
+  # Free M2 over every spare signal pin on the routed database
+  # pin_access does not see wires, so eco/spare_access.py looks for a point on an M2 track over one of each pin's
+  # M1 shapes that no other net's wire or via pad covers. The cluster's own tie nets do not count, because a fix
+  # that uses a spare takes its inputs off them and routes them again.
+  set faults {}
+  set log [file join [file dirname $::env(SPARE_LIST)] spare_clearance.log]
+  set status [catch {exec openroad -python -exit $repository/eco/spare_access.py --check $database > $log 2>@1}]
+  set lines [split [string trim [exec cat $log]] \n]
+  set summary [lsearch -inline -regexp $lines {^spare_access.py: \d+ of \d+ spare signal pins have a free M2 point$}]
+  if {$summary eq "" || ![regexp {(\d+) of (\d+)} $summary -> clear pins]} {
+    lappend faults "eco/spare_access.py gave no count, see $log"
+    set clear 0
+    set pins 0
+  }
+  foreach line [lsearch -all -inline $lines {spare_access.py: no free M2 point over *}] {
+    lappend faults [string range $line 17 end]
+  }
+  if {$status && ![llength $faults]} {
+    lappend faults "eco/spare_access.py failed, see $log"
+  }
+  verdict "spare pin clearance: $clear of $pins spare signal pins with free M2 over them" $faults
 }
 
 puts "$passed passed, $failed failed"

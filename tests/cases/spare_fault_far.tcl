@@ -54,9 +54,11 @@ foreach inst $members($cluster) {
   $inst setDoNotTouch 0
   odb::dbInst_destroy $inst
 }
-set tie [$block findNet spare_${cluster}_tie_low]
-if {$tie ne "NULL"} {
-  odb::dbNet_destroy $tie
+foreach kind {tie_low tie_high} {
+  set tie [$block findNet spare_${cluster}_$kind]
+  if {$tie ne "NULL"} {
+    odb::dbNet_destroy $tie
+  }
 }
 puts [format "Took out cluster %s at (%.3f, %.3f) um, %d cells, %.3f um from its nearest neighbour" \
   $cluster $x $y [llength $members($cluster)] $widest]
