@@ -565,3 +565,62 @@ signoff-geometry: eco-geometry
 	$(GEOMETRY_MAKE) SIGNOFF_NAME=$(DESIGN)_geometry handoff-reports || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff-geometry: a check failed, see above"; fi; \
 	exit $$status
+
+# Spare fix case for the metal-only fix after release 1.3: the FRAME_SIZE and FRAME_START range check mapped
+# onto the spare mix, its taps on revision 1.2, and the spares within reach on release 1.3
+SPARES_FIX_DIR ?= build/spares_fix_case
+SPARES_FIX_RELEASE_DIR ?= build/$(DESIGN)_spares
+SPARES_FIX_LIST ?= $(SPARES_FIX_RELEASE_DIR)/reports/spare_cells.txt
+SPARES_FIX_DB ?= $(SPARES_FIX_RELEASE_DIR)/9_0_spares_place.odb
+SPARES_FIX_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
+SPARES_FIX_LIBERTY = $(SPARES_FIX_DIR)/spares_RVT_SS.lib
+SPARES_FIX_LINES = ^(Liberty|Mapped|Equivalence|Splice|Simulation|FAIL|Revision|Connections|Taps|Release|Spares|Reach|Wire|Logic|  cluster|  kind|  [A-Z][A-Za-z0-9]+ +[0-9]+ +[0-9]+  [A-Z]+$$)
+
+define run_spares_fix_step
+	@echo "== $(2)"
+	@$(1) > $(SPARES_FIX_DIR)/$(2).log 2>&1 || { tail -30 $(SPARES_FIX_DIR)/$(2).log; echo "$(2) failed, see $(SPARES_FIX_DIR)/$(2).log"; exit 1; }
+	@grep -E '$(SPARES_FIX_LINES)' $(SPARES_FIX_DIR)/$(2).log || true
+endef
+
+.PHONY: spares-fix-case spares-fix-case-fault
+
+spares-fix-case:
+	@mkdir -p $(SPARES_FIX_DIR)
+	$(call run_spares_fix_step,python3 eco/spares_liberty.py --settings eco/spares_settings.tcl --lib-dir $(SPARES_FIX_LIB_DIR) \
+	  --out $(SPARES_FIX_LIBERTY),spares_liberty)
+	$(call run_spares_fix_step,SPARES_FIX_DIR=$(SPARES_FIX_DIR) SPARES_LIBERTY=$(SPARES_FIX_LIBERTY) yosys -c eco/spares_fix_map.tcl,spares_fix_map)
+	$(call run_spares_fix_step,python3 eco/spares_fix_sim.py --netlist $(GEOMETRY_DIR)/handoff/$(DESIGN).v \
+	  --mapped $(SPARES_FIX_DIR)/spares_fix_case_mapped.v --connections eco/spares_fix_case.txt --lib-dir $(SPARES_FIX_LIB_DIR),spares_fix_sim)
+	$(call run_spares_fix_step,BUILD_DIR=$(SPARES_FIX_DIR) SPARES_FIX_DIR=$(SPARES_FIX_DIR) SPARES_FIX_BASE_DB=$(GEOMETRY_DIR)/8_geometry.odb \
+	  SPARES_FIX_BASE_SPEF=$(GEOMETRY_DIR)/8_geometry.spef SPARES_FIX_CONNECTIONS=eco/spares_fix_case.txt $(OPENROAD) eco/spares_fix_taps.tcl,spares_fix_taps)
+	$(call run_spares_fix_step,python3 eco/spares_liberty.py --settings eco/spares_settings.tcl --lib-dir $(SPARES_FIX_LIB_DIR) \
+	  --out $(SPARES_FIX_LIBERTY) --drive $(SPARES_FIX_DIR)/spares_drive.txt --taps $(SPARES_FIX_DIR)/spares_fix_taps.txt,spares_drive)
+	$(call run_spares_fix_step,SPARES_FIX_DIR=$(SPARES_FIX_DIR) SPARES_FIX_DB=$(SPARES_FIX_DB) SPARES_FIX_LIST=$(SPARES_FIX_LIST) \
+	  $(OPENROAD) eco/spares_fix_reach.tcl,spares_fix_reach)
+	$(call run_spares_fix_step,SPARES_FIX_DIR=$(SPARES_FIX_DIR) SPARES_LIBERTY=$(SPARES_FIX_LIBERTY) sta -no_init -exit eco/spares_fix_logic.tcl,spares_fix_logic)
+	@echo "spares-fix-case: the spares within reach of release 1.3 hold the fix, and it keeps positive slack at SS"
+
+# The reach on a spare list without NOR2xp33, the simulation with one moved load left out, and the taps with a
+# misspelt net; every one must fail
+SPARES_FIX_FAULT_DIR ?= $(SPARES_FIX_DIR)_fault
+spares-fix-case-fault: spares-fix-case
+	rm -rf $(SPARES_FIX_FAULT_DIR)
+	mkdir -p $(SPARES_FIX_FAULT_DIR)
+	cp $(SPARES_FIX_DIR)/spares_fix_case_counts.txt $(SPARES_FIX_DIR)/spares_fix_taps.txt $(SPARES_FIX_DIR)/spares_drive.txt $(SPARES_FIX_FAULT_DIR)/
+	awk '$$2 !~ /^NOR2xp33_/' $(SPARES_FIX_LIST) > $(SPARES_FIX_FAULT_DIR)/spare_cells.txt
+	! SPARES_FIX_DIR=$(SPARES_FIX_FAULT_DIR) SPARES_FIX_DB=$(SPARES_FIX_DB) SPARES_FIX_LIST=$(SPARES_FIX_FAULT_DIR)/spare_cells.txt \
+	  $(OPENROAD) eco/spares_fix_reach.tcl > $(SPARES_FIX_FAULT_DIR)/no_nor2.log 2>&1
+	grep -E '^  (kind|[A-Z])' $(SPARES_FIX_FAULT_DIR)/no_nor2.log
+	grep -qE '^  NOR2xp33 +[0-9]+ +0  FAIL' $(SPARES_FIX_FAULT_DIR)/no_nor2.log
+	grep -q 'NOR2xp33: [0-9]* mapped, 0 in reach' $(SPARES_FIX_FAULT_DIR)/no_nor2.log
+	sed 's| _065269_/A1||' eco/spares_fix_case.txt > $(SPARES_FIX_FAULT_DIR)/load_left.txt
+	! python3 eco/spares_fix_sim.py --netlist $(GEOMETRY_DIR)/handoff/$(DESIGN).v --mapped $(SPARES_FIX_DIR)/spares_fix_case_mapped.v \
+	  --connections $(SPARES_FIX_FAULT_DIR)/load_left.txt --lib-dir $(SPARES_FIX_LIB_DIR) > $(SPARES_FIX_FAULT_DIR)/load_left.log 2>&1
+	grep '^FAIL' $(SPARES_FIX_FAULT_DIR)/load_left.log
+	grep -q '^FAIL cfg\[15\]' $(SPARES_FIX_FAULT_DIR)/load_left.log
+	sed 's|^input  size_select            _000490_|input  size_select            _000490x_|' eco/spares_fix_case.txt > $(SPARES_FIX_FAULT_DIR)/misspelt.txt
+	! BUILD_DIR=$(SPARES_FIX_FAULT_DIR) SPARES_FIX_DIR=$(SPARES_FIX_FAULT_DIR) SPARES_FIX_BASE_DB=$(GEOMETRY_DIR)/8_geometry.odb \
+	  SPARES_FIX_BASE_SPEF=$(GEOMETRY_DIR)/8_geometry.spef SPARES_FIX_CONNECTIONS=$(SPARES_FIX_FAULT_DIR)/misspelt.txt \
+	  $(OPENROAD) eco/spares_fix_taps.tcl > $(SPARES_FIX_FAULT_DIR)/misspelt.log 2>&1
+	grep 'no net _000490x_' $(SPARES_FIX_FAULT_DIR)/misspelt.log
+	@echo "spares-fix-case-fault: the checks failed on each fault, as they must"
