@@ -597,7 +597,8 @@ spares-fix-case:
 	  --out $(SPARES_FIX_LIBERTY) --drive $(SPARES_FIX_DIR)/spares_drive.txt --taps $(SPARES_FIX_DIR)/spares_fix_taps.txt,spares_drive)
 	$(call run_spares_fix_step,SPARES_FIX_DIR=$(SPARES_FIX_DIR) SPARES_FIX_DB=$(SPARES_FIX_DB) SPARES_FIX_LIST=$(SPARES_FIX_LIST) \
 	  $(OPENROAD) eco/spares_fix_reach.tcl,spares_fix_reach)
-	$(call run_spares_fix_step,SPARES_FIX_DIR=$(SPARES_FIX_DIR) SPARES_LIBERTY=$(SPARES_FIX_LIBERTY) sta -no_init -exit eco/spares_fix_logic.tcl,spares_fix_logic)
+	$(call run_spares_fix_step,SPARES_FIX_DIR=$(SPARES_FIX_DIR) SPARES_LIBERTY=$(SPARES_FIX_LIBERTY) \
+	  $(if $(SPARES_FIX_INTERNAL_UM),SPARES_FIX_INTERNAL_UM=$(SPARES_FIX_INTERNAL_UM)) sta -no_init -exit eco/spares_fix_logic.tcl,spares_fix_logic)
 	@echo "spares-fix-case: the spares within reach of release 1.3 hold the fix, and it keeps positive slack at SS"
 
 # The reach on a spare list without NOR2xp33, the simulation with one moved load left out, and the taps with a

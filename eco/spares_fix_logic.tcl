@@ -8,7 +8,7 @@ read_liberty $liberty
 read_verilog $work_dir/spares_fix_case_mapped.v
 link_design spares_fix_case
 
-# Load every net with a wire of one cluster pitch
+# Load every net with a wire of one cluster pitch, or of SPARES_FIX_INTERNAL_UM
 # The fix's cells come from neighbouring clusters, so a net inside it spans about one pitch. The wire's
 # capacitance per um is the signal value of the platform's set_wire_rc, read from its text because that
 # command needs a technology.
@@ -18,7 +18,8 @@ close $channel
 if {![regexp {set_wire_rc -signal -resistance (\S+) -capacitance (\S+)} $rc_text -> wire_resistance wire_capacitance]} {
   error "no signal set_wire_rc in setRC.tcl"
 }
-set internal_load [expr {$wire_capacitance * $spare_pitch}]
+set internal_length [expr {[info exists ::env(SPARES_FIX_INTERNAL_UM)] ? $::env(SPARES_FIX_INTERNAL_UM) : $spare_pitch}]
+set internal_load [expr {$wire_capacitance * $internal_length}]
 set_load $internal_load [get_nets *]
 set_input_transition 50 [all_inputs]
 
@@ -58,7 +59,7 @@ if {![llength $paths]} {
 }
 set slack [get_property [lindex $paths 0] slack]
 report_checks -path_delay max -format full -digits 1
-puts [format "Logic: each net inside the fix loaded with %.2f fF (%.0f um of wire)" $internal_load $spare_pitch]
+puts [format "Logic: each net inside the fix loaded with %.2f fF (%.0f um of wire)" $internal_load $internal_length]
 puts [format "Logic: the joined ctl_clk paths through the fix have %.1f ps of setup slack at SS" $slack]
 if {$slack < 0} {
   error "spare fix timing FAIL: the joined paths through the fix have $slack ps of slack"
