@@ -574,7 +574,7 @@ SPARES_FIX_LIST ?= $(SPARES_FIX_RELEASE_DIR)/reports/spare_cells.txt
 SPARES_FIX_DB ?= $(SPARES_FIX_RELEASE_DIR)/9_0_spares_place.odb
 SPARES_FIX_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
 SPARES_FIX_LIBERTY = $(SPARES_FIX_DIR)/spares_RVT_SS.lib
-SPARES_FIX_LINES = ^(Liberty|Mapped|Equivalence|Splice|Simulation|FAIL|Revision|Connections|Taps|Release|Spares|Reach|Wire|Logic|  cluster|  kind|  [A-Z][A-Za-z0-9]+ +[0-9]+ +[0-9]+  [A-Z]+$$)
+SPARES_FIX_LINES = ^(Liberty|Assign|Mapped|Equivalence|Splice|Simulation|FAIL|Revision|Connections|Taps|Release|Spares|Reach|Wire|Logic|  cluster|  kind|  [A-Z][A-Za-z0-9]+ +[0-9]+ +[0-9]+  [A-Z]+$$)
 
 define run_spares_fix_step
 	@echo "== $(2)"
@@ -597,6 +597,11 @@ spares-fix-case:
 	  --out $(SPARES_FIX_LIBERTY) --drive $(SPARES_FIX_DIR)/spares_drive.txt --taps $(SPARES_FIX_DIR)/spares_fix_taps.txt,spares_drive)
 	$(call run_spares_fix_step,SPARES_FIX_DIR=$(SPARES_FIX_DIR) SPARES_FIX_DB=$(SPARES_FIX_DB) SPARES_FIX_LIST=$(SPARES_FIX_LIST) \
 	  $(OPENROAD) eco/spares_fix_reach.tcl,spares_fix_reach)
+	$(call run_spares_fix_step,python3 eco/spares_fix_assign.py --mapped $(SPARES_FIX_DIR)/spares_fix_case_mapped.v \
+	  --taps $(SPARES_FIX_DIR)/spares_fix_taps.txt --reach $(SPARES_FIX_DIR)/spares_fix_reach.txt \
+	  --spares $(SPARES_FIX_DIR)/spares_fix_reach_spares.txt --drive $(SPARES_FIX_DIR)/spares_drive.txt \
+	  --set-rc $(FLOW_HOME)/platforms/asap7/setRC.tcl --out $(SPARES_FIX_DIR)/spares_fix_assignment.txt \
+	  --used $(SPARES_FIX_DIR)/spares_fix_used.txt,spares_fix_assign)
 	$(call run_spares_fix_step,SPARES_FIX_DIR=$(SPARES_FIX_DIR) SPARES_LIBERTY=$(SPARES_FIX_LIBERTY) \
 	  $(if $(SPARES_FIX_INTERNAL_UM),SPARES_FIX_INTERNAL_UM=$(SPARES_FIX_INTERNAL_UM)) sta -no_init -exit eco/spares_fix_logic.tcl,spares_fix_logic)
 	@echo "spares-fix-case: the spares within reach of release 1.3 hold the fix, and it keeps positive slack at SS"
