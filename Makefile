@@ -606,8 +606,8 @@ spares-fix-case:
 	  $(if $(SPARES_FIX_INTERNAL_UM),SPARES_FIX_INTERNAL_UM=$(SPARES_FIX_INTERNAL_UM)) sta -no_init -exit eco/spares_fix_logic.tcl,spares_fix_logic)
 	@echo "spares-fix-case: the spares within reach of release 1.3 hold the fix, and it keeps positive slack at SS"
 
-# The reach on a spare list without NOR2xp33, the simulation with one moved load left out, and the taps with a
-# misspelt net; every one must fail
+# The reach on a spare list without NOR2xp33, the simulation with one moved load left out, the taps with a
+# misspelt net, and the timing with every net inside the fix 30 um long; every one must fail
 SPARES_FIX_FAULT_DIR ?= $(SPARES_FIX_DIR)_fault
 spares-fix-case-fault: spares-fix-case
 	rm -rf $(SPARES_FIX_FAULT_DIR)
@@ -629,4 +629,8 @@ spares-fix-case-fault: spares-fix-case
 	  SPARES_FIX_BASE_SPEF=$(GEOMETRY_DIR)/8_geometry.spef SPARES_FIX_CONNECTIONS=$(SPARES_FIX_FAULT_DIR)/misspelt.txt \
 	  $(OPENROAD) eco/spares_fix_taps.tcl > $(SPARES_FIX_FAULT_DIR)/misspelt.log 2>&1
 	grep 'no net _000490x_' $(SPARES_FIX_FAULT_DIR)/misspelt.log
+	! SPARES_FIX_DIR=$(SPARES_FIX_DIR) SPARES_LIBERTY=$(SPARES_FIX_LIBERTY) SPARES_FIX_INTERNAL_UM=30 \
+	  sta -no_init -exit eco/spares_fix_logic.tcl > $(SPARES_FIX_FAULT_DIR)/long_nets.log 2>&1
+	grep -E '^Logic: the joined' $(SPARES_FIX_FAULT_DIR)/long_nets.log
+	grep -q 'spare fix timing FAIL' $(SPARES_FIX_FAULT_DIR)/long_nets.log
 	@echo "spares-fix-case-fault: the checks failed on each fault, as they must"
