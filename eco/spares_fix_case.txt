@@ -1,5 +1,5 @@
 # Spare fix connections on revision 1.2's netlist: direction, port of eco/spares_fix_case.sv, existing net, its driver pin
-# Written by hand from a trace of the write path in the hand-off netlist; make spares-fix-case checks every
+# Written by hand from a trace of the write path in the hand-off netlist. make spares-fix-case checks every
 # name against 8_geometry.odb and simulates the netlist with these connections.
 # An output port takes over the listed loads of its net, and the net keeps its driver and its other loads.
 # strobe0_load keeps _065316_/A, the FRAME_START decode that makes start_load, to avoid a loop through the fix,
