@@ -414,7 +414,8 @@ HANDOFF_REPORTS_ARGS = --database $(BUILD_DIR)/$(FINAL_STAGE).odb --clock-report
 
 SIGNOFF_NAME ?= $(DESIGN)
 handoff-reports:
-	python3 scripts/handoff_reports.py --signoff build/signoff/$(SIGNOFF_NAME) --handoff $(BUILD_DIR)/handoff $(HANDOFF_REPORTS_ARGS)
+	python3 scripts/handoff_reports.py --signoff build/signoff/$(SIGNOFF_NAME) --handoff $(BUILD_DIR)/handoff $(HANDOFF_REPORTS_ARGS) \
+	  $(HANDOFF_EXTRA)
 
 # The same on links to the sign-off folder without the VSS drop report, which must fail
 HANDOFF_FAULT_DIR ?= build/handoff_reports_fault
@@ -618,14 +619,16 @@ signoff-spares: eco-spares
 	  scan-shift reset-x-final check-final check-models || status=1; \
 	$(MAKE) -k check-spares check-spares-faults spares-fix-case spares-fix-case-fault || status=1; \
 	signoff run signoff/$(DESIGN)_spares.toml -j 6 --record || status=1; \
-	$(SPARES_MAKE) SIGNOFF_NAME=$(DESIGN)_spares handoff-reports || status=1; \
+	$(SPARES_MAKE) SIGNOFF_NAME=$(DESIGN)_spares HANDOFF_EXTRA="--extra $(DESIGN)_spare_cells.txt scripts/spare_list.tcl" \
+	  handoff-reports || status=1; \
 	if [ $$status -ne 0 ]; then echo "make signoff-spares: a check failed, see above"; fi; \
 	exit $$status
 
 # Release 1.3 spare cells: their list, the floorplan check with the spare rules, and the spare fault cases
 # A fault case marked "# list: fault" is checked against the list of its own database, because the stage would
 # have listed its fault. The others are checked against the release's list. Every case must fail its own rule
-# and no other, so the cases run on a database that passes the check.
+# and no other, but for a rule that its "# also:" line names, so the cases run on a database that passes the
+# check.
 SPARES_DB ?= build/$(DESIGN)_spares/9_spares.odb
 SPARE_LIST ?= build/$(DESIGN)_spares/reports/spare_cells.txt
 SPARES_FAULT_DIR ?= build/spares_faults
@@ -658,7 +661,8 @@ check-spares-faults: $(SPARES_DB) $(SPARE_LIST)
 	  expected=$$(sed -n 's/^# expect: //p' $$fault); \
 	  grep -q "^FAIL $$expected" $$log.check.log || { cat $$log.check.log; echo "$$name: no FAIL $$expected"; exit 1; }; \
 	  grep "^FAIL" $$log.check.log; \
-	  if grep "^FAIL" $$log.check.log | grep -qv "^FAIL $$expected"; then \
+	  also=$$(sed -n 's/^# also: //p' $$fault); \
+	  if grep "^FAIL" $$log.check.log | grep -v "^FAIL $$expected" | { [ -n "$$also" ] && grep -v "^FAIL $$also" || cat; } | grep -q .; then \
 	    echo "$$name: other rules failed too"; exit 1; \
 	  fi; \
 	  rm -f $$log.odb; \

@@ -159,3 +159,66 @@ interface specification and the testbench.
      - minor
      - ``[15:8]`` and ``[7:0]`` are the major and minor RTL revision; revision 1.1 carries the RTL of release 1.0; firmware tests ``ID[15:0]`` against 0x0102
      - ``regs`` and every run that reads ``ID``
+
+Release 1.3
+-----------
+
+The spare-cell plan of release 1.3 (specification, Spare cells) was read
+with the specification, the interface specification and the plan's own
+files (``eco/spares_settings.tcl``, ``eco/spares_fix_case.sv`` and its
+connection list), and three cases were worked through it: the candidate
+fix wired from the nearest clusters, a spare flop put on a ``ctl_clk``
+leaf and a chain, and a cluster whose only free sites are under dense
+routing. The figures were recomputed from the kit's LEF and Liberty and
+from queries on the placed ECO database. The findings below held, and
+each was fixed in the plan or is listed as open.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 30 15
+
+   * - Case
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - A cluster under dense routing: the placement rule checked the flop's inner M2 but not its M2 ``SE`` pin, so 8 spare flops overlapped revision 1.2 wires by 23 to 77 nm (``spare_c057_flop_0`` with ``bank_rdata[80]``) and 3 more stood 13 nm from one, against 18 nm of spacing
+     - major
+     - a site is taken only where every M2 shape of the cell, pins and inner wiring, clears revision 1.2's wires and via pads by the M2 spacing
+     - run 024 (the last start, with no marker against revision 1.2 left on another net), the sign-off's ``routing`` and ``drc``
+   * - P2
+     - The flop lands far from its cluster's centre (17.4 um for ``c004``), beyond the stated 6 um, because the search doubles its reach where no free site is clear
+     - major
+     - the plan states that the reach doubles up to the grid pitch and that the flop goes farthest; each kind's farthest cell is given in the run record
+     - run 024, the floorplan check's ``spare distance``
+   * - P3
+     - The worked case's 102.3 ps of joined slack covers only about 1.7 um of routing beyond the half perimeter of each inner net (the 30 um case gives -217.3 ps), with mean wire values, no detour factor and no OCV derate on about 1.2 ns of delay
+     - major
+     - none in release 1.3: the figures are marked as estimates, and the fix job must route the fix and time it in its own sign-off, shortening chains or buffering long nets
+     - ``make spares-fix-case`` (estimate only); open for the fix job
+   * - P4
+     - The south band holds 1,396 ``core_clk`` sinks (852 in ``sig_gen``) against 244 ``ctl_clk`` ones, so RVT spares chosen "among the ``ctl_clk`` registers" would serve a core-clock fix 30% slower (``NOR2xp33`` 40.5 against 30.9 ps)
+     - major
+     - every spare is LVT
+     - the floorplan check's ``spare mix``
+   * - P5
+     - The plan said every input ties low and the TIEHIx1 stays open, while the database ties the NOR2 and BUF inputs to the TIEHIx1's net, so a fix list written from the plan would cut the wrong net
+     - major
+     - the tie-offs are written for two tie nets, with the leakage that chose them
+     - the floorplan check's ``no open spare input``
+   * - P6
+     - The flop's clock tied low is not its lowest-leakage state (21,594 against 18,000 pW in LVT at SS), and the settings gave leakage without its unit
+     - minor
+     - the clock stays low, with the reason written, and the units are given in pW
+     - ``eco/spares_settings.tcl``
+   * - P7
+     - The fix taps bit 3 of the start row after an isolation buffer that leads only to ``u_src_ingress.start_row[3]``, a ``core_clk`` register, so that tap joins a crossing path that the plan said its taps avoid
+     - minor
+     - stated in the worked case, for the fix job to time
+     - open for the fix job
+   * - P8
+     - The distance metric was not stated: the bounds hold in a straight line (18.2 um at most), not as Manhattan distance (25.6 um), and only three gaps leave 2.5 um (the other bank gaps leave 3.8 um and hold clusters); two first-row clusters of the worked case lie beyond half a pitch of the taps
+     - minor
+     - the plan states the straight-line metric, names the three narrow gaps, and corrects the reach text
+     - the floorplan check's ``spare distance``

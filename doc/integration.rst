@@ -351,3 +351,32 @@ Release 1.2 is commit 71f1d67. One ``make signoff`` in a fresh clone of
 it built both hand-off folders and signed off both databases
 (``runs/023-rebuild-71f1d67.rst``). Each folder's ``MANIFEST.txt`` names
 the run and commit that made its views.
+
+Release 1.3
+-----------
+
+Release 1.3 adds 92 clusters of spare cells to revision 1.2's final layout
+(specification, Spare cells), so that a fix found after the masks are made
+can be wired by a change of the metal and via layers alone. Its RTL, ports,
+pins, outline, cell placement and clock tree are those of revision 1.2, and
+every spare input is tied, so the function, the timing models and the
+abstract's pins are unchanged.
+
+``ID`` still reads ``0x1BC00102``, so firmware cannot tell the two layouts
+apart. Tell them apart by the layout and its hand-off folder:
+
+* Release 1.3's GDS, DEF and netlists hold 2,024 instances named
+  ``spare_<cluster>_<kind>_<index>`` and 184 tie nets named
+  ``spare_<cluster>_tie_low`` and ``spare_<cluster>_tie_high``.
+  Revision 1.2's hold none.
+* Its hand-off folder is ``build/tonatiuh_ibc_spares/handoff/``. Beside the
+  same files as revision 1.2's, it holds ``tonatiuh_ibc_spare_cells.txt``,
+  the list of spare cells (instance, cell, lower-left corner in um,
+  cluster), written by ``scripts/spare_list.tcl`` from the final database.
+* Each folder's ``MANIFEST.txt`` gives the hash of its GDS and the run and
+  commit that made it.
+
+A later metal-only fix starts from release 1.3's final database
+(``build/tonatiuh_ibc_spares/9_spares.odb``) and keeps its base layers.
+Use that fix's own hand-off folder, because its timing models and SPEF
+change with the new wiring.

@@ -686,23 +686,30 @@ BUFx2       2      0.270       a longer wire, a hold delay
 INVx2       4      0.216       inversions
 NAND2xp5    4      0.216       two-input terms
 NOR2xp33    4      0.216       two-input terms
-TIEHIx1     1      0.162       a constant 1 for a later change
-TIELOx1     1      0.162       the cluster's tie net
+TIEHIx1     1      0.162       the high tie net
+TIELOx1     1      0.162       the low tie net
 ==========  =====  ==========  ================================================
 
-A cluster takes 6.588 um of row and 1.779 um2. Clusters whose centre lies
-in the south band, below y = 20 um, use RVT cells, because they stand
-among the ``ctl_clk`` registers of ``axil_regs``, whose paths keep most of
-their 1886 ps period, and RVT leaks less. All other clusters use LVT cells,
-the flavour of the core clock's flops. No spare is SLVT.
+A cluster takes 6.588 um of row and 1.779 um2. Every spare is LVT, the
+flavour of the design's flops. The south band holds the ``core_clk``
+registers of ``sig_gen`` beside the ``ctl_clk`` registers of
+``axil_regs``, so a fix there may sit on either clock, and the core
+clock's paths keep only a few ps of setup slack. No spare is SLVT.
 
 Tie-offs
 ^^^^^^^^
 
-The cluster's TIELOx1 drives one net, ``spare_<cluster>_tie_low``, to
-every input of the cluster's other cells, the flop's ``D``, ``SI``, ``SE``
-and ``CLK`` included. The TIEHIx1 output and every other output are left
-open. A fix cuts the pins that it uses off the tie net and wires them. To
+Each input is tied to the value in which its cell leaks less, by the
+kit's SS Liberty in both flavours. The cluster's TIEHIx1 drives
+``spare_<cluster>_tie_high`` to the inputs of the NOR2xp33 and BUFx2 cells
+(LVT leakage 1.53 against 2.34, and 11.1 against 14.7, in the Liberty's
+units, pW). Its TIELOx1 drives ``spare_<cluster>_tie_low`` to every other
+input, among them the flop's ``D``, ``SI``, ``SE`` and ``CLK``. The flop's
+clock is tied low although a high clock leaks about a sixth less, because a
+low clock keeps it out of every clock tree and shows an unused flop at a
+glance. Every output is left
+open. A fix cuts the pins that it uses off the tie nets and wires them,
+and either tie net gives it a constant. To
 use the flop, connect ``CLK`` to the nearest leaf net of its domain's clock
 tree (``eco_clock.txt`` and the clock report name the leaves), and put it
 on a chain by wiring ``SI`` from a flop of that chain, ``SE`` to the chain's
@@ -724,12 +731,15 @@ channel or beside the macro. One more cluster stands at the centroid of the
 control cells in each grid cell that holds at least 40 cells of
 ``axil_regs``, ``mbist``, ``search_ctl``, ``rec_ingress``, ``src_ingress``
 or ``vec_egress``. That gives 70 grid clusters and 22 control clusters, 92
-in all (``c000`` to ``c091``), 14 of them RVT in the south band. The cells
-of a cluster go on the free sites nearest its centre, widest first, within
-6 um (twice that where none is free). A site is taken only where each pin
-of the cell has a free stretch of an M2 track over its M1 shape, clear of
-revision 1.2's wires and via pads by the M2 spacing and width, so that the
-tie net can reach every pin now and a later change can reach it again. The
+in all (``c000`` to ``c091``). The cells of a cluster go on the free sites
+nearest its centre, widest first, within 6 um of it, and where no site is
+free the search doubles its reach up to the grid pitch. A site is taken
+only where no M2 shape of the cell (the flop's ``SE`` pin and its inner
+wiring) comes within the M2 spacing of revision 1.2's wires and via pads,
+and each pin of the cell has a free stretch of an M2 track over its M1
+shape, so that the tie nets can reach every pin now and a later change can
+reach it again. The flop, 1.35 um wide with M2 inside, is the cell that
+most often goes beyond 6 um. The
 fillers under the spares are taken out, and the rows are filled again
 around them.
 
@@ -753,10 +763,13 @@ L7      ``u_bank_7``    180.034   55.984  192.394  101.984
 ======  ==============  =======  =======  =======  =======
 
 Every placed standard cell must lie within 17 um of a cluster centre (the
-centroid of its cells). Cells in the narrow macro channels, the gaps
-between two macros within the height that both span, must lie within 19 um,
-because the gaps between banks leave only 2.5 um outside the halos, where
-no cluster fits. The floorplan check measures both.
+centroid of its cells), measured in a straight line. Cells in the narrow
+macro channels, the gaps between two macros within the height that both
+span, must lie within 19 um, because the gaps between ``L1`` and ``L2``,
+between ``L5`` and ``L6`` and east of ``S3`` leave only 2.5 um outside the
+halos, where no cluster fits. The floorplan check measures both. Note that
+a wire runs farther than the straight line: measured as Manhattan distance
+the largest is about 25.6 um.
 
 Size
 ^^^^
@@ -768,6 +781,180 @@ default state probabilities), against revision 1.2's 75.4 mW of total power
 on the power virus. The spares are named ``spare_<cluster>_<kind>_<index>`` (for
 example ``spare_c004_nor2_3``), and every count of cells in the run records
 gives them apart from the design's cells.
+
+Worked case
+^^^^^^^^^^^
+
+The first fix planned on the spares of release 1.3 adds the range check
+of ``FRAME_SIZE`` and ``FRAME_START`` to revision 1.2's netlist by metal
+changes alone. A write whose values fall outside the registers' ranges
+(interface specification, Registers) is answered with ``SLVERR``
+(``2'b10``) and changes neither register. Every existing cell stays, and
+the new logic is built from the spares near ``u_axil_regs`` in the south
+band. This subsection shows how you check that release 1.3 can carry it.
+The fix itself is not in the RTL or in any database.
+
+The check works on the register values after the write's bytes are merged
+by ``wstrb``, so a partial write keeps the bytes that it does not write:
+
+* ``WIDTH_CTUS`` must lie in 1 to 64 after a write to ``FRAME_SIZE``,
+* ``HEIGHT_BLOCKS`` must lie in 1 to 511 after a write to ``FRAME_SIZE``,
+* ``8 * START_CTU_ROW`` must be below ``HEIGHT_BLOCKS`` after a write to
+  either register. A write to ``FRAME_SIZE`` compares the merged height
+  with the current start row, and a write to ``FRAME_START`` the merged
+  start row with the current height. A height of 0 fails this compare
+  too.
+
+The fix takes its inputs from nets that revision 1.2 already has. The
+netlist merges each written byte with the register through the register's
+own load enable, so the fix merges the same way, with those enables as
+selects. On an error it clears the four load enables and one factor of
+the address decode behind ``write_resp``, which turns the response into
+``SLVERR`` for both the response slot and ``s_axil_bresp``.
+
+=========================  ===================================================  ==========================================================
+Port                       Existing nets                                        What they carry
+=========================  ===================================================  ==========================================================
+``strobe0_load``           ``_000461_``                                         ``write_now`` and ``wstrb[0]``
+``size_select``            ``_000490_``                                         write address is ``FRAME_SIZE``
+``start_terms[2:0]``       ``_000561_``, ``_000562_``, ``_000518_``             factors of the write address decode for ``FRAME_START``
+``start_load``             ``_000563_``                                         load enable of ``START_CTU_ROW``
+``height_load``            ``_000528_``                                         load enable of ``HEIGHT_BLOCKS[7:0]``
+``height_top_load``        ``_000715_``                                         load enable of ``HEIGHT_BLOCKS[8]``
+``address_listed``         ``_000737_``                                         factor of the listed-address decode behind ``write_resp``
+``data_*``, ``*_data_n``   22 nets of the write data multiplexer                write data bits 0 to 6 and 16 to 24, ``w_count != 0``
+``width_n``, ``height_n``  QN of ``cfg[21:15]`` and ``cfg[14:6]``               current ``WIDTH_CTUS`` and ``HEIGHT_BLOCKS``
+``start_row_tap``          buffers after ``cfg[5:0]``                           current ``START_CTU_ROW``
+=========================  ===================================================  ==========================================================
+
+Each output replaces the net of the same name without ``_gated`` at the
+loads listed in ``eco/spares_fix_case.txt``: 8 loads of ``_000461_``, 3 of
+``_000563_``, 3 of ``_000528_``, 2 of ``_000715_`` and 2 of ``_000737_``.
+``_000461_`` keeps its load in the ``FRAME_START`` decode, to avoid a loop
+through ``start_load``, and its load in the ``mbist_req`` decode. The
+start row is taken after the buffers of ``cfg[5:0]``, because their QN
+nets also drive ``ctl_clk`` to ``core_clk`` paths with only 15 to 57 ps
+of setup slack at SS. The file lists every net and pin with the
+database's escaped names. It was written by hand from a trace of the
+write path in the hand-off netlist.
+
+Mapped count
+""""""""""""
+
+``make spares-fix-case`` maps ``eco/spares_fix_case.sv`` with Yosys and
+the ABC script ``strash; if -g; dch; amap; topo`` onto a Liberty that it
+filters from the kit's RVT SS files to the ten cells of the mix. It then
+proves the mapped netlist equal to the module, and simulates the hand-off
+netlist with the fix spliced in against a model of the check (8192 random
+states, 532 writes to the two registers, 378 of them with an error).
+
+=============  =====  ===============
+Kind           Cells  Clusters needed
+=============  =====  ===============
+``AOI22xp5``   14     7
+``INVx2``      24     6
+``NAND2xp5``   13     4
+``NOR2xp33``   26     7
+``OAI22xp5``   9      5
+Total          86     7
+=============  =====  ===============
+
+The fix needs neither flops, ties, buffers nor ``XNOR2xp5``.
+
+Reach
+"""""
+
+A spare cluster stands near the centre of every cell of the 22.6 by
+22.8 um grid (Placement above). The 71 tapped pins lie in a box from
+(144.3, 2.8) to (173.0, 13.9) um, inside the south band's first row of grid
+cells. The clusters of that row lie within half a pitch of the box, and
+those of the next row up within one and a half, apart from the first row's
+clusters west and east of the box (``c005`` and ``c008``, about 18 and 21 um).
+The reach is therefore one and a half pitches, 36 um, measured as Manhattan distance from a cluster's
+centre to the box. It takes 9 of the 92 clusters (``make spares-fix-case``, step ``spares_fix_reach``):
+
+=======  ===============  =============  ======
+Cluster  Centre (um)      Distance (um)  Flavor
+=======  ===============  =============  ======
+c006     148.7, 13.1      0.0            RVT
+c007     170.9, 13.6      0.0            RVT
+c082     151.6, 5.8       0.0            RVT
+c083     171.7, 8.6       0.0            RVT
+c005     126.2, 13.6      18.1           RVT
+c008     193.6, 13.5      20.6           RVT
+c016     148.6, 36.3      22.3           LVT
+c017     171.0, 36.4      22.5           LVT
+c084     197.5, 14.0      24.6           RVT
+=======  ===============  =============  ======
+
+=============  ======  ========  ======
+Kind           Mapped  In reach  Result
+=============  ======  ========  ======
+``AOI22xp5``   14      18        PASS
+``INVx2``      24      36        PASS
+``NAND2xp5``   13      36        PASS
+``NOR2xp33``   26      36        PASS
+``OAI22xp5``   9       18        PASS
+=============  ======  ========  ======
+
+The two LVT clusters hold the same functions as the RVT ones and are
+faster, so the timing below, taken with RVT cells, covers them.
+
+Timing
+""""""
+
+The check then places each mapped cell, from the inputs on, on the free
+spare of its kind in reach nearest its inputs and the loads it drives.
+The 86 cells take spares of 8 of the 9 clusters (c005, c006, c007, c008,
+c016, c017, c082 and c083), and every net is measured as the half
+perimeter of its pins' box. The wires have the platform's signal values
+of ``set_wire_rc`` (0.0323 kohm/um and 0.173 fF/um). A new wire is
+driven by the tap's existing driver for an input and by its spare for an
+output, with the output resistance and pin capacitance of the SS Liberty
+tables (an LVT spare is taken as its RVT twin), and its delay is the
+Elmore delay to its pins. Slacks are setup slacks at SS on revision 1.2's
+``8_geometry.odb`` with ``8_geometry.spef``, read as ``flow/corners.tcl``
+reads the libraries. All figures come from ``make spares-fix-case``,
+steps ``spares_fix_taps``, ``spares_fix_assign`` and ``spares_fix_logic``.
+
+=============================================  ==================================================================
+Figure                                         Value
+=============================================  ==================================================================
+Longest new wire                               53.7 um, ``height_load`` from ``_065274_/Y``
+Its delay at SS                                48.8 ps
+Slack of the paths through ``_065274_/Y``      1353.3 ps
+Tightest tapped net                            QN of ``cfg[14]``, 541.7 ps, of which the new load takes 12.1 ps
+Budget of the joined paths                     1316.5 ps, from the latest tap arrival to the earliest required time
+Nets inside the fix                            81, 24.8 um long on average
+Joined paths through the fix                   102.3 ps of setup slack
+=============================================  ==================================================================
+
+The last figure times the mapped fix on its own with OpenSTA, each input
+arriving as its tap does plus its new wire, each output required as its
+earliest moved load and loaded with its wire, and each net loaded with
+its measured wire. It is the figure with the least margin. With every net
+inside the fix 30 um long (``make spares-fix-case
+SPARES_FIX_INTERNAL_UM=30``) the joined paths have -217.3 ps, so the
+fix's cells must be taken from neighbouring clusters, as the assignment
+takes them, or long nets must be repeated with the ``BUFx2`` spares.
+
+These figures are estimates, and the margin is thin. The two runs give
+about 61 ps of slack for each um added to the mean inner net, so the
+102.3 ps covers only about 1.7 um of routing beyond the half perimeter of
+each net. No detour factor is applied, the wires take the platform's mean
+signal values (M2 alone has 0.0462 kohm/um), and the fix's own delay of
+about 1.2 ns takes no OCV derate. The fix job must route the fix and time
+it in its own sign-off, and shorten its chains or buffer long nets where
+that sign-off asks. Note also that bit 3 of the start row is taken after
+an isolation buffer whose only load leads to ``u_src_ingress.start_row[3]``,
+a ``core_clk`` register, so that tap joins a ``ctl_clk`` to ``core_clk``
+path, which the fix job must time with the rest.
+
+The check fails when a kind is short, a net or pin is missing, or a slack
+would turn negative. ``make spares-fix-case-fault`` shows it failing on a
+spare list without ``NOR2xp33``, on a connection list that leaves one
+load of ``_000461_`` behind, on a misspelt net, and on the fix with every
+net inside it 30 um long.
 
 Power
 -----

@@ -254,13 +254,19 @@ proc stretch_clear {track x0 x1} {
 
 # Return 1 when a cell placed there meets no wire with its own M2 shapes, and every signal pin has a free M2
 # track stretch over one of its M1 shapes
-# The scan flop's internal wiring is on M2, and a wire over it is a short that only moving the wire mends (run
-# 024's second start: 85 of its 198 new markers). A V1 cut is 18 nm square and must sit inside the pin shape,
+# The scan flop's internal wiring and its SE pin are on M2, and a wire over them is a short that only moving the
+# wire mends (run 024's second start: 85 of its 198 new markers). A V1 cut is 18 nm square and must sit inside the pin shape,
 # centred on the track.
 proc pins_reachable {master left row_y orient} {
   set height [$master getHeight]
-  foreach box [$master getObstructions] {
-    if {[[$box getTechLayer] getName] ne "M2"} continue
+  set shapes [$master getObstructions]
+  foreach mterm [$master getMTerms] {
+    foreach mpin [$mterm getMPins] {
+      lappend shapes {*}[$mpin getGeometry]
+    }
+  }
+  foreach box $shapes {
+    if {[$box getTechLayer] eq "NULL" || [[$box getTechLayer] getName] ne "M2"} continue
     if {$orient eq "MX"} {
       set y0 [expr {$row_y + $height - [$box yMax]}]
       set y1 [expr {$row_y + $height - [$box yMin]}]
@@ -320,8 +326,7 @@ foreach centre $centres {
   lassign $centre x y
   set cluster [format c%03d $cluster_index]
   incr cluster_index
-  set flavor [expr {[um $y] < $spare_south_band_top ? $spare_south_flavor : $spare_flavor}]
-  set tag [dict get $flavor_tags $flavor]
+  set tag [dict get $flavor_tags $spare_flavor]
   foreach {stem count} $spare_mix {
     set master [[ord::get_db] findMaster ${stem}_ASAP7_75t_$tag]
     if {$master eq "NULL"} {

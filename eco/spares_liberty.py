@@ -64,7 +64,7 @@ def drive(cell_text):
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--settings', required=True)
-    parser.add_argument('--flavor', help='threshold flavour, the south band\'s if not given')
+    parser.add_argument('--flavor', help='threshold flavour, that of the spares if not given')
     parser.add_argument('--lib-dir', required=True)
     parser.add_argument('--corner', default='SS')
     parser.add_argument('--out', required=True)
@@ -76,7 +76,7 @@ def main():
     settings = Path(args.settings).read_text()
     mix = tcl_value(settings, 'spare_mix')
     stems = mix[0::2]
-    flavor = args.flavor or tcl_value(settings, 'spare_south_flavor')[0]
+    flavor = args.flavor or tcl_value(settings, 'spare_flavor')[0]
     tag = {'LVT': 'L', 'RVT': 'R', 'SLVT': 'SL'}[flavor]
     wanted = {f'{stem}_ASAP7_75t_{tag}' for stem in stems}
 

@@ -33,16 +33,13 @@ set spare_kinds {
 
 # Tie-offs
 # Inputs of these cells tie high, every other spare input ties low, since that state leaks least in the kit's
-# SS Liberty, LVT and RVT alike (NOR2xp33 1.53 against 2.34, BUFx2 11.1 against 14.7 in its leakage units).
-# The flop ties low in every pin, its clock included.
+# SS Liberty, LVT and RVT alike (LVT NOR2xp33 1,528 against 2,338 pW, BUFx2 11,123 against 14,661 pW).
+# The flop ties low in every pin: its clock low keeps it off every tree, though it leaks about a sixth more.
 set spare_tie_high_stems {NOR2xp33 BUFx2}
 
-# Flavours
-# Clusters in the south band, among the control clock's registers, take RVT for its lower leakage, since
-# ctl_clk paths have most of their 1886 ps to spare. Elsewhere they take LVT, the flavour of the core
-# clock's flops.
-set spare_south_band_top 20.0
-set spare_south_flavor RVT
+# Flavour
+# Every spare is LVT, the flavour of the design's flops. The south band holds core_clk registers of sig_gen
+# beside the ctl_clk registers of axil_regs, so a fix there may sit on either clock.
 set spare_flavor LVT
 
 # Cluster grid over the core, in um

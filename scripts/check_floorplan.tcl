@@ -321,13 +321,11 @@ if {$spare_check} {
     $unlisted not listed" $faults
 
   # Mix and flavour of each cluster, read from the list, which the rule above holds to the database
-  # A cluster's centre is the centroid of its cells' centres, and it sets the cluster's flavour.
+  # A cluster's centre is the centroid of its cells' centres.
   set faults {}
   set mix [dict create {*}$spare_mix]
-  set south_tag [dict get $flavor_tags $spare_south_flavor]
-  set tag [dict get $flavor_tags $spare_flavor]
+  set wanted [dict get $flavor_tags $spare_flavor]
   set centres [dict create]
-  set south 0
   set db [ord::get_db]
   foreach cluster $cluster_names {
     set members [lsearch -all -inline -index 4 -exact $listed $cluster]
@@ -350,10 +348,6 @@ if {$spare_check} {
     set centre_x [expr {$sum_x / [llength $members]}]
     set centre_y [expr {$sum_y / [llength $members]}]
     dict set centres $cluster [list $centre_x $centre_y]
-    set wanted [expr {$centre_y < $spare_south_band_top ? $south_tag : $tag}]
-    if {$wanted eq $south_tag} {
-      incr south
-    }
     set counts [dict create]
     foreach entry $members {
       lassign $entry name cell
@@ -363,8 +357,7 @@ if {$spare_check} {
       }
       dict incr counts $stem
       if {$flavor_tag ne $wanted} {
-        lappend faults [format "%s is %s, and its cluster's centre (%.3f, %.3f) um asks %s" $name $cell \
-          $centre_x $centre_y ${stem}_ASAP7_75t_$wanted]
+        lappend faults "$name is $cell, and the spares are ${stem}_ASAP7_75t_$wanted"
       }
       if {[regexp $name_pattern $name -> named_cluster kind index]} {
         if {$kind ne [dict get $kind_of $stem]} {
@@ -385,8 +378,7 @@ if {$spare_check} {
     lappend faults "no cluster listed"
   }
   set mix_size [tcl::mathop::+ {*}[dict values $mix]]
-  verdict "spare mix: [dict size $centres] clusters of $mix_size cells, $south in the south band\
-    ($spare_south_flavor), [expr {[dict size $centres] - $south}] elsewhere ($spare_flavor)" $faults
+  verdict "spare mix: [dict size $centres] clusters of $mix_size cells, all $spare_flavor" $faults
 
   # Clock and scan chain nets, traced back from the pins of the design's own cells through buffers and gates
   proc trace_back {seeds follow} {

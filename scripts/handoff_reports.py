@@ -24,6 +24,8 @@ parser.add_argument("--limits", default="signoff/tonatiuh_ibc.limits.toml")
 parser.add_argument("--bumps", default="signoff/bumps.toml")
 parser.add_argument("--models", nargs="+", default=["tonatiuh_ibc_slow.lib", "tonatiuh_ibc_fast.lib"],
                     help="file names of the hand-off timing models")
+parser.add_argument("--extra", nargs=2, action="append", default=[], metavar=("NAME", "WRITER"),
+                    help="a further file of the hand-off folder and the script that wrote it")
 parser.add_argument("--corners", nargs="+", default=["SS", "TT", "FF"], help="corners of the sign-off timing")
 args = parser.parse_args()
 
@@ -412,6 +414,9 @@ def views():
         section(writers, f"log of make handoff that wrote {name}", args.logs)
         kind = next((kinds[suffix] for suffix in kinds if name == design + suffix), "timing model")
         made[name] = f"{kind}, make handoff, log {writers[0]} of {stamp(writers[0])}"
+    for name, writer in args.extra:
+        need(f"{args.handoff}/{name}")
+        made[name] = f"list, written by {writer}"
     for name in sorted(os.listdir(args.handoff)):
         if name not in made and name not in ("reports", "reports.new", "MANIFEST.txt"):
             raise Fault(f"{args.handoff}/{name} is not a view of make handoff, so the manifest can't say what made it")

@@ -24,6 +24,8 @@ reason = "release 1.3 adds the spare clusters (spare_<cluster>_<kind>_<index>) a
 
 # the ECO's own targets: no cell of revision 1.2 moves, the plan's 92 clusters of 22 cells are added, and the
 # routing stays within the first clean run's figure
+# The first start of run 024 that signed off (commit 079d251 for its stages) routed 248 nets again (sign-off's
+# [frozen]); the goal allows 5% more, rounded up.
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -32,6 +34,10 @@ max = 0
 figure = "cells_added"
 min = 2024
 max = 2024
+
+[[goal]]
+figure = "nets_rerouted"
+max = 261
 
 [[mode]]
 name = "func"

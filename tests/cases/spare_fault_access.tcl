@@ -1,6 +1,8 @@
 # Spare fault: the M1 and M2 track grids taken out, so that pin access finds no point on any pin
-# A blockage or a wire over one spare pin would be the closer fault, but pin access sees neither.
+# A fault of one pin would be closer, but pin access saw none (an M2 wire, a blockage or a cell laid over a
+# spare pin each left its point). The clearance rule reads the M2 tracks too, so it fails with this case.
 # expect: spare pin access
+# also: spare pin clearance
 read_db $::env(FAULT_IN)
 set block [ord::get_db_block]
 set tech [[ord::get_db] getTech]
