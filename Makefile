@@ -676,7 +676,7 @@ SPARES_FIX_RELEASE_DIR ?= build/$(DESIGN)_spares
 SPARES_FIX_LIST ?= $(SPARES_FIX_RELEASE_DIR)/reports/spare_cells.txt
 SPARES_FIX_DB ?= $(SPARES_FIX_RELEASE_DIR)/9_spares.odb
 SPARES_FIX_LIB_DIR = $(FLOW_HOME)/platforms/asap7/lib/NLDM
-SPARES_FIX_LIBERTY = $(SPARES_FIX_DIR)/spares_RVT_SS.lib
+SPARES_FIX_LIBERTY = $(SPARES_FIX_DIR)/spares_SS.lib
 SPARES_FIX_LINES = ^(Liberty|Assign|Mapped|Equivalence|Splice|Simulation|FAIL|Revision|Connections|Taps|Release|Spares|Reach|Wire|Logic|  cluster|  kind|  [A-Z][A-Za-z0-9]+ +[0-9]+ +[0-9]+  [A-Z]+$$)
 
 define run_spares_fix_step
@@ -710,7 +710,7 @@ spares-fix-case:
 	@echo "spares-fix-case: the spares within reach of release 1.3 hold the fix, and it keeps positive slack at SS"
 
 # The reach on a spare list without NOR2xp33, the simulation with one moved load left out, the taps with a
-# misspelt net, and the timing with every net inside the fix 30 um long; every one must fail
+# misspelt net, and the timing with every net inside the fix 60 um long; every one must fail
 SPARES_FIX_FAULT_DIR ?= $(SPARES_FIX_DIR)_fault
 spares-fix-case-fault: spares-fix-case
 	rm -rf $(SPARES_FIX_FAULT_DIR)
@@ -732,7 +732,7 @@ spares-fix-case-fault: spares-fix-case
 	  SPARES_FIX_BASE_SPEF=$(GEOMETRY_DIR)/8_geometry.spef SPARES_FIX_CONNECTIONS=$(SPARES_FIX_FAULT_DIR)/misspelt.txt \
 	  $(OPENROAD) eco/spares_fix_taps.tcl > $(SPARES_FIX_FAULT_DIR)/misspelt.log 2>&1
 	grep 'no net _000490x_' $(SPARES_FIX_FAULT_DIR)/misspelt.log
-	! SPARES_FIX_DIR=$(SPARES_FIX_DIR) SPARES_LIBERTY=$(SPARES_FIX_LIBERTY) SPARES_FIX_INTERNAL_UM=30 \
+	! SPARES_FIX_DIR=$(SPARES_FIX_DIR) SPARES_LIBERTY=$(SPARES_FIX_LIBERTY) SPARES_FIX_INTERNAL_UM=60 \
 	  sta -no_init -exit eco/spares_fix_logic.tcl > $(SPARES_FIX_FAULT_DIR)/long_nets.log 2>&1
 	grep -E '^Logic: the joined' $(SPARES_FIX_FAULT_DIR)/long_nets.log
 	grep -q 'spare fix timing FAIL' $(SPARES_FIX_FAULT_DIR)/long_nets.log

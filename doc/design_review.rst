@@ -193,9 +193,9 @@ each was fixed in the plan or is listed as open.
      - the plan states that the reach doubles up to the grid pitch and that the flop goes farthest; each kind's farthest cell is given in the run record
      - run 024, the floorplan check's ``spare distance``
    * - P3
-     - The worked case's 102.3 ps of joined slack covers only about 1.7 um of routing beyond the half perimeter of each inner net (the 30 um case gives -217.3 ps), with mean wire values, no detour factor and no OCV derate on about 1.2 ns of delay
+     - With RVT spares, the worked case's 102.3 ps of joined slack covers only about 1.7 um of routing beyond the half perimeter of each inner net (the 30 um case gives -217.3 ps), with mean wire values, no detour factor and no OCV derate on about 1.2 ns of delay
      - major
-     - none in release 1.3: the figures are marked as estimates, and the fix job must route the fix and time it in its own sign-off, shortening chains or buffering long nets
+     - with the spares LVT (P4) the joined slack is 427.1 ps, about 10 um of routing beyond the half perimeter of each inner net; the figures are marked as estimates, and the fix job must route the fix and time it in its own sign-off
      - ``make spares-fix-case`` (estimate only); open for the fix job
    * - P4
      - The south band holds 1,396 ``core_clk`` sinks (852 in ``sig_gen``) against 244 ``ctl_clk`` ones, so RVT spares chosen "among the ``ctl_clk`` registers" would serve a core-clock fix 30% slower (``NOR2xp33`` 40.5 against 30.9 ps)

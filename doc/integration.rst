@@ -376,6 +376,12 @@ apart. Tell them apart by the layout and its hand-off folder:
 * Each folder's ``MANIFEST.txt`` gives the hash of its GDS and the run and
   commit that made it.
 
+Release 1.3's sign-off (``runs/024-spares-eco.rst``) gives setup +4.80 ps
+at SS and hold +3.70 ps at FF, 75.420 mW on the power virus and 1.4992% of
+static IR drop at 1.25 times that power, against +5.21 ps, +3.67 ps,
+75.406 mW and 1.4992% for revision 1.2. The other figures of these notes
+hold for both.
+
 A later metal-only fix starts from release 1.3's final database
 (``build/tonatiuh_ibc_spares/9_spares.odb``) and keeps its base layers.
 Use that fix's own hand-off folder, because its timing models and SPEF

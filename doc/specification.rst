@@ -739,7 +739,10 @@ wiring) comes within the M2 spacing of revision 1.2's wires and via pads,
 and each pin of the cell has a free stretch of an M2 track over its M1
 shape, so that the tie nets can reach every pin now and a later change can
 reach it again. The flop, 1.35 um wide with M2 inside, is the cell that
-most often goes beyond 6 um. The
+most often goes beyond 6 um: in release 1.3, 20 of the 92 flops stand more
+than 6 um from the centroid of their cluster's other cells, 9 more than
+12 um, and the farthest 27.0 um (``c064``). Every other spare stands within
+3.1 um of its cluster's centroid. The
 fillers under the spares are taken out, and the rows are filled again
 around them.
 
@@ -843,7 +846,7 @@ Mapped count
 
 ``make spares-fix-case`` maps ``eco/spares_fix_case.sv`` with Yosys and
 the ABC script ``strash; if -g; dch; amap; topo`` onto a Liberty that it
-filters from the kit's RVT SS files to the ten cells of the mix. It then
+filters from the kit's LVT SS files to the ten cells of the mix. It then
 proves the mapped netlist equal to the module, and simulates the hand-off
 netlist with the fix spliced in against a model of the check (8192 random
 states, 532 writes to the two registers, 378 of them with an error).
@@ -876,15 +879,15 @@ centre to the box. It takes 9 of the 92 clusters (``make spares-fix-case``, step
 =======  ===============  =============  ======
 Cluster  Centre (um)      Distance (um)  Flavor
 =======  ===============  =============  ======
-c006     148.7, 13.1      0.0            RVT
-c007     170.9, 13.6      0.0            RVT
-c082     151.6, 5.8       0.0            RVT
-c083     171.7, 8.6       0.0            RVT
-c005     126.2, 13.6      18.1           RVT
-c008     193.6, 13.5      20.6           RVT
+c006     148.7, 13.1      0.0            LVT
+c007     170.9, 13.6      0.0            LVT
+c082     151.6, 5.8       0.0            LVT
+c083     171.7, 8.6       0.0            LVT
+c005     126.2, 13.6      18.1           LVT
+c008     193.6, 13.5      20.6           LVT
 c016     148.6, 36.3      22.3           LVT
 c017     171.0, 36.4      22.5           LVT
-c084     197.5, 14.0      24.6           RVT
+c084     197.5, 14.0      24.6           LVT
 =======  ===============  =============  ======
 
 =============  ======  ========  ======
@@ -897,9 +900,6 @@ Kind           Mapped  In reach  Result
 ``OAI22xp5``   9       18        PASS
 =============  ======  ========  ======
 
-The two LVT clusters hold the same functions as the RVT ones and are
-faster, so the timing below, taken with RVT cells, covers them.
-
 Timing
 """"""
 
@@ -911,7 +911,7 @@ perimeter of its pins' box. The wires have the platform's signal values
 of ``set_wire_rc`` (0.0323 kohm/um and 0.173 fF/um). A new wire is
 driven by the tap's existing driver for an input and by its spare for an
 output, with the output resistance and pin capacitance of the SS Liberty
-tables (an LVT spare is taken as its RVT twin), and its delay is the
+tables, and its delay is the
 Elmore delay to its pins. Slacks are setup slacks at SS on revision 1.2's
 ``8_geometry.odb`` with ``8_geometry.spef``, read as ``flow/corners.tcl``
 reads the libraries. All figures come from ``make spares-fix-case``,
@@ -921,12 +921,12 @@ steps ``spares_fix_taps``, ``spares_fix_assign`` and ``spares_fix_logic``.
 Figure                                         Value
 =============================================  ==================================================================
 Longest new wire                               53.7 um, ``height_load`` from ``_065274_/Y``
-Its delay at SS                                48.8 ps
+Its delay at SS                                49.5 ps
 Slack of the paths through ``_065274_/Y``      1353.3 ps
-Tightest tapped net                            QN of ``cfg[14]``, 541.7 ps, of which the new load takes 12.1 ps
+Tightest tapped net                            QN of ``cfg[14]``, 541.7 ps, of which the new load takes 12.2 ps
 Budget of the joined paths                     1316.5 ps, from the latest tap arrival to the earliest required time
-Nets inside the fix                            81, 24.8 um long on average
-Joined paths through the fix                   102.3 ps of setup slack
+Nets inside the fix                            81, 24.7 um long on average
+Joined paths through the fix                   427.1 ps of setup slack
 =============================================  ==================================================================
 
 The last figure times the mapped fix on its own with OpenSTA, each input
@@ -934,16 +934,17 @@ arriving as its tap does plus its new wire, each output required as its
 earliest moved load and loaded with its wire, and each net loaded with
 its measured wire. It is the figure with the least margin. With every net
 inside the fix 30 um long (``make spares-fix-case
-SPARES_FIX_INTERNAL_UM=30``) the joined paths have -217.3 ps, so the
-fix's cells must be taken from neighbouring clusters, as the assignment
-takes them, or long nets must be repeated with the ``BUFx2`` spares.
+SPARES_FIX_INTERNAL_UM=30``) the joined paths keep 208.1 ps, and at 60 um
+they miss by 646.5 ps, so the fix's cells must be taken from neighbouring
+clusters, as the assignment takes them, or long nets must be repeated with
+the ``BUFx2`` spares.
 
-These figures are estimates, and the margin is thin. The two runs give
-about 61 ps of slack for each um added to the mean inner net, so the
-102.3 ps covers only about 1.7 um of routing beyond the half perimeter of
-each net. No detour factor is applied, the wires take the platform's mean
-signal values (M2 alone has 0.0462 kohm/um), and the fix's own delay of
-about 1.2 ns takes no OCV derate. The fix job must route the fix and time
+These figures are estimates. The runs give about 41 ps of slack for each
+um added to the mean inner net, so the 427.1 ps covers about 10 um of
+routing beyond the half perimeter of each net. No detour factor is
+applied, the wires take the platform's mean signal values (M2 alone has
+0.0462 kohm/um), and the fix's own delay of about 0.9 ns takes no OCV
+derate. The fix job must route the fix and time
 it in its own sign-off, and shorten its chains or buffer long nets where
 that sign-off asks. Note also that bit 3 of the start row is taken after
 an isolation buffer whose only load leads to ``u_src_ingress.start_row[3]``,
@@ -954,7 +955,7 @@ The check fails when a kind is short, a net or pin is missing, or a slack
 would turn negative. ``make spares-fix-case-fault`` shows it failing on a
 spare list without ``NOR2xp33``, on a connection list that leaves one
 load of ``_000461_`` behind, on a misspelt net, and on the fix with every
-net inside it 30 um long.
+net inside it 60 um long.
 
 Power
 -----

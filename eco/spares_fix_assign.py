@@ -129,7 +129,9 @@ def main():
         return resistance * (wire_c + capacitance) + wire_resistance * length * (wire_c / 2 + capacitance)
 
     def spare_drive(master):
-        # An LVT spare is taken with its RVT twin's drive, which is the weaker
+        # A spare takes its own flavour's drive, or its RVT twin's, the weaker, where the table lacks it
+        if master in drive:
+            return drive[master]
         return drive[re.sub(r'_ASAP7_75t_\w+$', '_ASAP7_75t_R', master)]
 
     # Find each tap's new wire: an input's from its driver to the spares it feeds, an output's from its spare

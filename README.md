@@ -11,11 +11,10 @@ and 12 SRAM macros.
 
 ![Routed layout](runs/layout.png)
 
-The picture is release 1.1's final database, from the fresh-clone run at
-3dec400 (`runs/015-rebuild-3dec400.rst`): tables in orange, luma banks in
-green, cell density in blue, the M8 and M9 straps in red. Release 1.2 keeps
-its floorplan, macro and cell placement and clock tree, and adds 532 cells
-(`runs/020-geometry-eco.rst`).
+The picture is release 1.3's final database (`runs/024-spares-eco.rst`):
+tables in orange, luma banks in green, cell density in blue, the M8 and M9
+straps in red, and the 92 spare clusters in magenta. Releases 1.2 and 1.3
+keep release 1.1's floorplan, macro and cell placement and clock tree.
 
 ## Releases
 
@@ -23,7 +22,7 @@ its floorplan, macro and cell placement and clock tree, and adds 532 cells
 |---|---|---|---|
 | 1.1 | 3dec400 | the frozen RTL and flow | released, SIGNOFF PASS from a fresh clone (`runs/015-rebuild-3dec400.rst`), again at 71f1d67 (`runs/023-rebuild-71f1d67.rst`) |
 | 1.2 | 71f1d67 | frame geometry changes without a core reset, an ECO on release 1.1's database | released, the current release: SIGNOFF PASS from a fresh clone beside release 1.1's (`runs/023-rebuild-71f1d67.rst`, `runs/018-geometry-function.rst`, `runs/020-geometry-eco.rst`) |
-| 1.3 | none yet | spare cells for metal-only fixes, added by an ECO on release 1.2's database | in progress, not yet released, no figures yet |
+| 1.3 | none yet (stages at 271b49f) | 92 clusters of 22 spare cells for metal-only fixes, an ECO on release 1.2's database | SIGNOFF PASS with 30 checks, `[frozen]` and goals included, and every project check on its database, from stages run one by one on run 023's databases (`runs/024-spares-eco.rst`); not released until one fresh clone signs off all three |
 
 A fresh clone holds no tags, so releases are named by commit. One `make
 signoff` in a fresh clone of 71f1d67 signed off both releases: release
@@ -74,6 +73,22 @@ and run 018 the function checks of the patched RTL at commit aeca813
 | Scan shift, reset checks | pass | 16 of 16 chains, no control output unknown on the patched RTL and the final netlist | 023 |
 | Timing models against flat timing | within 2 ps | 2,240 arcs within 2.0 ps at SS and FF | 023 |
 
+### Release 1.3
+
+Release 1.3 changes these figures of release 1.2 (sign-off of run 024,
+`runs/024-spares-eco.rst`); every other result above holds for it.
+
+| Figure | Release 1.2 | Release 1.3 |
+|---|---|---|
+| Setup at SS, hold at FF | +5.21 ps, +3.67 ps | +4.80 ps, +3.70 ps |
+| Placed cells, cell area | 76,779, 10,239.7 um2 | 78,803 (2,024 spares), 10,403.4 um2 |
+| Utilization | 52.4% | 52.9% |
+| Power on the power virus, leakage | 75.406 mW, 3.056 mW | 75.420 mW, 3.065 mW |
+| Static IR drop at 1.25 x power | 1.4992% | 1.4992% |
+| Change from release 1.2 | -- | 2,024 cells added (goal 2,024), 232 nets routed again (at most 261), none moved |
+| Spare rules of the floorplan check | -- | mix, tie-offs, no chain or clock net, distance 16.6 um (at most 17) and 18.2 um in channels (19), access and free M2 on 6,072 of 6,072 pins |
+| Worked case (range check on the frame registers) | -- | 86 cells in reach of `axil_regs` kind by kind, 427.1 ps of joined slack at SS (estimate) |
+
 ## Open items
 
 - Hold buffers: 2,005 in release 1.1 against the aim of fewer than 1,000,
@@ -111,6 +126,18 @@ and run 018 the function checks of the patched RTL at commit aeca813
 - A memory-test request under an intra loop that waits for the
   reconstruction port before taking a result locks up in both revisions.
   Taking every result is a firmware rule (interface specification, Memory test).
+- Release 1.3 has not yet been rebuilt by `make signoff` in a fresh clone
+  beside releases 1.1 and 1.2; its stages ran one by one on run 023's
+  databases (`runs/024-spares-eco.rst`).
+- Release 1.3's held route leaves 8 end-of-line and spacing markers on
+  `spare_c014_tie_low` alone to the sign-off, whose routing and DRC checks
+  pass them, and moves 52 of revision 1.2's nets, two clock leaves among
+  them (`runs/024-spares-eco.rst`).
+- The spare access fault takes out the track grids, so it fails the
+  clearance rule too: no fault of one pin was found that `pin_access` sees.
+  The worked case's timing is an estimate from half-perimeter wires, and
+  one of its taps joins a `ctl_clk` to `core_clk` path (design review,
+  P3 and P7).
 - Register values outside their stated ranges can still stop a stream
   until a core reset, in both revisions (specification, Frame geometry).
 
@@ -132,10 +159,13 @@ make place         # floorplan, power grid, scan, placement and repair
 make final         # clock tree, routing, fill and the final database
 make eco           # ECO on the routed database, hold swaps after it, and the GDS
 make handoff       # GDS, LEF, setup and hold timing models for each corner, netlists, SPEF and SDC
-make signoff       # release 1.1 from a clean checkout, then its checks and sign-off beside revision 1.2's ECO, checks and sign-off
+make signoff       # release 1.1 from a clean checkout, then side by side its checks and sign-off, revision 1.2's and release 1.3's
 make eco-source    # revision 1.2's RTL and bench: the patches in eco/ applied to a copy in build/eco_geometry/
 make eco-geometry  # revision 1.2: synthesis of the patched RTL, the ECO on release 1.1's database, its GDS and views
 make signoff-geometry  # revision 1.2's ECO, the project's checks on its database, and its sign-off
+make eco-spares    # release 1.3: spare clusters placed and routed on revision 1.2's database, its GDS, views and spare list
+make signoff-spares  # release 1.3's ECO, the project's checks and spare rules with their faults, the worked case, and its sign-off
+make check-spares  # the floorplan check with the spare rules on release 1.3's database
 make mutant-equiv  # formal equivalence of the surviving mutants, one to two hours on one thread
 make mutant-equiv-geometry  # the same for revision 1.2's hand-made mutants, on the patched copy
 make formal-bad-inputs  # bounded runs of the source path and pop_clear checks on RTL that breaks each rule, which must fail
@@ -143,11 +173,12 @@ make virus-activity  # unit activity of the power-virus run against the specific
 make layout-picture  # runs/layout.png from the final DEF, with the spare clusters of PICTURE_SPARES=FILE marked if given
 ```
 
-Results go to `build/tonatiuh_ibc/`, one database a stage, and revision
-1.2's to `build/tonatiuh_ibc_geometry/`, each with a `handoff/` folder
+Results go to `build/tonatiuh_ibc/`, one database a stage, revision 1.2's
+to `build/tonatiuh_ibc_geometry/` and release 1.3's to
+`build/tonatiuh_ibc_spares/`, each with a `handoff/` folder
 whose `MANIFEST.txt` names the run and commit of every view. A stage reruns
 when the content of its inputs changes. On 8 threads of a 15-core machine,
-`make signoff` from a fresh clone took 3 hours 8 minutes
+`make signoff` from a fresh clone took 3 hours 8 minutes for releases 1.1 and 1.2
 (`runs/023-rebuild-71f1d67.rst`).
 
 | Folder | Contents |
@@ -160,7 +191,7 @@ when the content of its inputs changes. On 8 threads of a 15-core machine,
 | `tests/cases/` | generated cases and the fault cases of the project's own checks |
 | `constraints/` | SDC for the modes `func`, `shift` and `capture` |
 | `flow/` | Tcl flow, one script a stage, and the hand-off views |
-| `eco/` | revision 1.2's patches, netlist difference and ECO stages, and release 1.3's spare cell settings |
+| `eco/` | revision 1.2's patches, netlist difference and ECO stages; release 1.3's spare settings, stages and worked case |
 | `scripts/` | CI driver, floorplan, clock and model checks, reset and scan simulations, clock report, bump points, IR by band and hot spots, hand-off reports, layout picture |
 | `signoff/` | sign-off configuration, the locked limits and the bump feed points |
 | `runs/` | run table, run records, release history and the layout picture |
