@@ -29,7 +29,7 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
    localparam logic [31:0] FRAME_SIZE_RESET = 32'h010E_003C;
    localparam logic [31:0] FRAME_SIZE_MASK = 32'h01FF_007F;
    localparam logic [31:0] FRAME_START_MASK = 32'h0000_003F;
-@@ -148,6 +148,15 @@
+@@ -148,6 +148,22 @@
    int tag_x[2];
    int tag_y[2];
  
@@ -42,10 +42,17 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
 +  int src_frame_entered = 0;
 +  int rec_frame_entered = 0;
 +
++  // Edge at which the third beat of each frame's first source block is taken. The first beat has left the
++  // skid buffer and started the frame by the edge before, because the buffer holds two beats.
++  longint src_frame_started[int];
++  int frame_starts_checked = 0;
++  int frame_starts_waited = 0;
++  longint longest_frame_start = 0;
++
    // traffic settings
    int traffic_total = 0;
    int traffic_kind = KIND_MIXED;
-@@ -381,6 +390,16 @@
+@@ -381,6 +397,16 @@
        return;
      end
  
@@ -62,7 +69,7 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
      // memory test
      if (mbist_done === 1'b0 && mbist_done_before) mbist_started(e);
      if (mbist_done === 1'b1 && !mbist_done_before) mbist_ended(e);
-@@ -398,6 +417,18 @@
+@@ -398,6 +424,18 @@
    function automatic void mbist_started(longint e);
      bit partial_source = src_beat > 0 && !(src_fire && src_beat == 15);
      bit partial_recon = rec_row > 0 && !(rec_fire && rec_row == 7);
@@ -81,7 +88,7 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
      $display("memory test started at edge %0d, %0d cycles after its request", e, e - mbist_request_edge);
      if (!mbist_request_open) error("a memory test started with no request");
      mbist_request_open = 0;
-@@ -503,8 +534,13 @@
+@@ -503,8 +541,13 @@
        scan_in = 16'(rng.next());
        if (edge_count > watchdog_limit)
          fatal($sformatf("watchdog: the run exceeded %0d cycles", watchdog_limit));
@@ -96,7 +103,7 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
      end
    end
  
-@@ -522,6 +558,12 @@
+@@ -522,6 +565,12 @@
        vec_fire = 0;
        take_result(vec_word, vec_seen_edge);
      end
@@ -109,7 +116,7 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
      if (vec_mode == READY_STRETCHES) begin
        if (edge_count >= vec_stretch_end) begin
          int roll = rng.range(0, 99);
-@@ -616,6 +658,7 @@
+@@ -616,6 +665,7 @@
    endfunction
  
    function automatic bit source_may_start(source_block block);
@@ -117,15 +124,17 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
      if (block.after_results >= 0 && results_done < block.after_results) return 0;
      if (block.after_recs >= 0) begin
        if (rec_blocks_done < block.after_recs) return 0;
-@@ -640,6 +683,7 @@
+@@ -640,7 +690,9 @@
        if (src_beat == 0) begin
          src_current.t_first = edge_count;
          src_current.idle_start = results_done == src_current.id;
 +        src_frame_entered = src_current.pos.frame;
        end
++      if (src_beat == 2 && src_current.frame_first) src_frame_started[src_current.pos.frame] = edge_count;
        src_beat++;
        if (src_beat == 16) begin
-@@ -673,6 +717,10 @@
+         src_current.t_last = edge_count;
+@@ -673,6 +725,10 @@
        idle_source();
        return;
      end
@@ -136,7 +145,7 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
      src_valid = 1;
      src_data = src_current.beat(src_beat);
      src_sof = src_beat == 0 ? src_current.sof : sideband_noise ? rng.next() & 1 : 0;
-@@ -685,6 +733,7 @@
+@@ -685,6 +741,7 @@
    endfunction
  
    function automatic bit recon_may_start(recon_block block);
@@ -144,33 +153,65 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
      if (block.after_results >= 0 && results_done < block.after_results) return 0;
      if (block.after_sources >= 0 && src_blocks_done < block.after_sources) return 0;
      return 1;
-@@ -736,7 +785,7 @@
+@@ -694,9 +751,13 @@
+     return a.frame == b.frame && a.ctu_x == b.ctu_x && a.ctu_y == b.ctu_y;
+   endfunction
+ 
+-  // edge by which a waiting first row must be taken, or -1 while a search may still hold it
+-  function automatic longint recon_deadline(recon_block block);
++  // edge by which a waiting first row must be taken, or -1 while a search or the source stream may still hold it
++  function automatic longint recon_deadline(recon_block block, bit searches_only = 0);
+     longint start = block.t_offer;
++    if (block.frame_first && !searches_only) begin
++      if (!src_frame_started.exists(block.pos.frame)) return -1;
++      if (src_frame_started[block.pos.frame] > start) start = src_frame_started[block.pos.frame];
++    end
+     if (rec_previous != null) begin
+       if (rec_previous.t_last + UPDATE_LATENCY > start) start = rec_previous.t_last + UPDATE_LATENCY;
+     end
+@@ -726,6 +787,7 @@
+   function automatic void recon_taken(recon_block block);
+     int slot = block.pos.ctu_x % 2;
+     longint waited = block.t_first - block.t_offer;
++    longint counted_from = block.t_first;
+     tag_valid[slot] = 1;
+     tag_frame[slot] = block.pos.frame;
+     tag_x[slot] = block.pos.ctu_x;
+@@ -735,11 +797,19 @@
+     if (!block.retag && pending.size() > 0) begin
        if (block.pos.ctu_x < pending[0].pos.ctu_x && block.pos.frame == pending[0].pos.frame) late_left_blocks++;
      end
-     // A retagging first row may wait in the skid buffer until the searches that use the old CTU end
+-    // A retagging first row may wait in the skid buffer until the searches that use the old CTU end
 -    if (rec_wait_checks && block.t_last - block.t_first > (block.held ? 40 + RETAG_HOLD_LIMIT : 40))
-+    if (rec_wait_checks && !block.frame_first && block.t_last - block.t_first > (block.held ? 40 + RETAG_HOLD_LIMIT : 40))
-       error($sformatf("reconstructed block %0d (%s, %s) took %0d cycles from its first row at edge %0d to its last",
+-      error($sformatf("reconstructed block %0d (%s, %s) took %0d cycles from its first row at edge %0d to its last",
++    // A retagging first row may wait in the skid buffer until the searches that use the old CTU end. A frame's
++    // first row may also wait there until the source stream starts the frame, so its count begins no earlier.
++    if (block.frame_first && src_frame_started.exists(block.pos.frame) && src_frame_started[block.pos.frame] > counted_from)
++      counted_from = src_frame_started[block.pos.frame];
++    if (rec_wait_checks && block.frame_first) begin
++      frame_starts_checked++;
++      if (counted_from > block.t_first) frame_starts_waited++;
++      if (block.t_last - counted_from > longest_frame_start) longest_frame_start = block.t_last - counted_from;
++    end
++    if (rec_wait_checks && block.t_last - counted_from > (block.held ? 40 + RETAG_HOLD_LIMIT : 40))
++      error($sformatf("reconstructed block %0d (%s, %s) took %0d cycles to its last row, counted from edge %0d",
                        block.id, pos_text(block.pos), choose(block.retag, "new CTU in its slot", "CTU already held"),
-                       block.t_last - block.t_first, block.t_first));
-@@ -752,6 +801,7 @@
+-                      block.t_last - block.t_first, block.t_first));
++                      block.t_last - counted_from, counted_from));
+   endfunction
+ 
+   function automatic void drive_recon();
+@@ -751,7 +821,8 @@
+       rec_fire = 0;
        if (rec_row == 0) begin
          rec_current.t_first = edge_count;
-         rec_current.held = rec_current.retag && recon_deadline(rec_current) < 0;
+-        rec_current.held = rec_current.retag && recon_deadline(rec_current) < 0;
++        rec_current.held = rec_current.retag && recon_deadline(rec_current, 1) < 0;
 +        rec_frame_entered = rec_current.pos.frame;
        end
        rec_row++;
        if (rec_row == 8) begin
-@@ -767,7 +817,7 @@
-       rec_valid = 0;
-     end
-     if (rec_valid) begin
--      if (rec_wait_checks && rec_row == 0 && rec_current.t_first < 0) begin
-+      if (rec_wait_checks && !rec_current.frame_first && rec_row == 0 && rec_current.t_first < 0) begin
-         longint deadline = recon_deadline(rec_current);
-         if (deadline >= 0 && edge_count + 1 > deadline) begin
-           error($sformatf("reconstructed block %0d (%s, %s) offered at edge %0d is still waiting", rec_current.id,
-@@ -803,6 +853,10 @@
+@@ -803,6 +874,10 @@
        idle_recon();
        return;
      end
@@ -181,7 +222,7 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
      rec_valid = 1;
      rec_data = rec_current.row(rec_row);
      rec_sof = rec_row == 0 ? rec_current.sof : sideband_noise ? rng.next() & 1 : 0;
-@@ -1090,6 +1144,12 @@
+@@ -1090,6 +1165,13 @@
      result_edges.delete();
      tag_valid[0] = 0;
      tag_valid[1] = 0;
@@ -191,10 +232,11 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
 +    recon_pause.delete();
 +    src_frame_entered = 0;
 +    rec_frame_entered = 0;
++    src_frame_started.delete();
      next_sof = 1;
      traffic_total = 0;
      model.clear();
-@@ -1402,10 +1462,409 @@
+@@ -1402,10 +1484,414 @@
      finish_traffic();
    endtask
  
@@ -563,6 +605,11 @@ diff -ru a/tb/tonatiuh_ibc_tb.sv b/tb/tonatiuh_ibc_tb.sv
 +    run_frames("serial loop", plan);
 +    serial_loop = 0;
 +    rec_wait_checks = 0;
++
++    // report the frame-start blocks that the wait bounds saw
++    $display("geometry: %0d first reconstructed blocks of a frame checked, %0d of them taken before the source stream's frame start, longest %0d cycles to the last row",
++             frame_starts_checked, frame_starts_waited, longest_frame_start);
++    if (frame_starts_waited == 0) error("no first reconstructed block of a frame waited for the source stream");
 +  endtask
 +
 +  // Request a memory test by pin and offer the first reconstructed row of the next frame 0 to 3 edges later,

@@ -87,3 +87,9 @@ reason = "reserved register bits: FRAME_SIZE uses bits 6:0 and 24:16, FRAME_STAR
 name = "geometry_tag_drop_lost"
 patch = "tests/cases/geometry_fault_tag_drop.patch"
 fails = "bench"
+
+# and a frame-start stall of the reconstruction port once the source stream has started the frame
+[[fault]]
+name = "geometry_start_stall"
+patch = "tests/cases/geometry_fault_start_stall.patch"
+fails = "bench"
