@@ -179,15 +179,15 @@ out.
 Memory test
 -----------
 
-Pulse ``mbist_start`` or write 1 to ``MBIST_CTRL.START`` while the slice is
-quiet. From the request the input ports take no new block. The test starts
-when the engine is idle, runs March C- on all 12 macros in parallel at the
-core clock and then raises ``mbist_done``. It takes ``10 * 256`` accesses
-plus a few cycles and ends within 3,000 cycles (2.8 us). ``mbist_fail``
-gives the result and ``MBIST_RESULT`` the fail bit of each macro. The map
-of reconstructed blocks is cleared at the end, because the macros then hold
-test patterns, so resend the reconstruction of the current CTU if you need
-it searched.
+Pulse ``mbist_start`` or write 1 to ``MBIST_CTRL.START`` while the slice
+is quiet. A few edges after the request the input ports take no new block
+(specification, Test). The test starts when the engine is idle, runs March
+C- on all 12 macros in parallel at the core clock and then raises
+``mbist_done``. It takes ``10 * 256`` accesses plus a few cycles and ends
+within 3,000 cycles (2.8 us). ``mbist_fail`` gives the result and
+``MBIST_RESULT`` the fail bit of each macro. The map of reconstructed
+blocks is cleared at the end, because the macros then hold test patterns,
+so resend the reconstruction of the current CTU if you need it searched.
 
 Scan
 ----

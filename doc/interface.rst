@@ -20,10 +20,14 @@ its output register's load enable through one gate.
 Edges are counted on the clock of the port. Each reset input is
 registered at the port, so a reset acts inside the block from the second
 rising edge after the input is first sampled active, until the second
-rising edge after it is first sampled inactive. "During a reset" means
-while it acts inside the block, and "the first cycle after a reset" is
-the cycle that follows its end. A transfer made in the two cycles before a
-reset acts is lost with the rest of the domain's state.
+rising edge after it is first sampled inactive. Counted from the edge
+``s`` that first samples the input active and the edge ``t`` that first
+samples it inactive, the reset acts at edges ``s + 2`` to ``t + 1``, the
+first cycle after it follows edge ``t + 1``, and the first transfer can
+happen at edge ``t + 3``. "During a reset" means while it acts inside the
+block, and "the first cycle after a reset" is the cycle that follows its
+end. A transfer made in the two cycles before a reset acts is lost with
+the rest of the domain's state.
 
 Ports
 -----
@@ -152,9 +156,9 @@ loop cannot lock up through this rule.
 Ordering and shared resources
 -----------------------------
 
-=================================================  ============================================================================
+=================================================  ==================================================================================================
 Requests that meet                                 Outcome
-=================================================  ============================================================================
+=================================================  ==================================================================================================
 update write and search read on one table macro    the write goes first, the search stalls 1 cycle for each write cycle
 reconstruction write and any other bank access     the write goes first
 updater read and SAD read on one bank              the updater read goes first, the SAD read waits
@@ -165,9 +169,11 @@ memory-test request and traffic                    the test waits for the engine
 write to a frame register and a frame start        the source stream's frame start takes the registers' values at its edge
 source and reconstruction frame starts             the n-th reconstruction frame takes the n-th source frame's geometry (revision 1.2)
 a start while a test runs or waits                 ignored
+memory-test request and a core reset               a request made up to the reset's edge ``t`` (Conventions) is lost, so make it again after the reset
+memory-test request and the end of a test          ignored if made before the edge at which ``mbist_done`` rises
 AXI4-Lite write and read at the same time          the write is performed first, so the read returns the new value
 two AXI4-Lite writes                               performed in the order of their write addresses
-=================================================  ============================================================================
+=================================================  ==================================================================================================
 
 After a memory test, no search sees a block that was reconstructed before
 the test. A block counts as reconstructed at the edge at which its last
@@ -183,19 +189,19 @@ return ``SLVERR`` (``2'b10``) and read data 0, and change nothing. Writes to a
 read-only register return ``OKAY`` and change nothing. Reserved bits read
 0.
 
-=======  ================  ======  ==========  ===========================================================================================================
+=======  ================  ======  ==========  =============================================================================================================================================================
 Address  Register          Access  Reset       Fields
-=======  ================  ======  ==========  ===========================================================================================================
+=======  ================  ======  ==========  =============================================================================================================================================================
 0x000    ``ID``            RO      0x1BC00102  ``[31:16]`` block identifier ``0x1BC0``, ``[15:8]`` and ``[7:0]`` major and minor RTL revision
 0x004    ``FRAME_SIZE``    RW      0x010E003C  ``[6:0]`` ``WIDTH_CTUS``, 1 to 64; ``[24:16]`` ``HEIGHT_BLOCKS``, block rows, 1 to 511
 0x008    ``FRAME_START``   RW      0x00000000  ``[5:0]`` ``START_CTU_ROW``
 0x00C    ``MBIST_CTRL``    WO      0x00000000  ``[0]`` ``START``: writing 1 requests a memory test; reads 0
-0x010    ``STATUS``        RO      0x00000000  ``[0]`` engine busy, ``[1]`` memory test waiting or running, ``[2]`` ``mbist_done``, ``[3]`` ``mbist_fail``
+0x010    ``STATUS``        RO      0x00000000  ``[0]`` engine busy, the negation of the memory test's idle condition, ``[1]`` memory test waiting or running, ``[2]`` ``mbist_done``, ``[3]`` ``mbist_fail``
 0x014    ``MBIST_RESULT``  RO      0x00000000  ``[11:0]`` fail bit of each macro: ``[7:0]`` banks ``L0`` to ``L7``, ``[11:8]`` tables ``S0`` to ``S3``
 0x018    ``VEC_COUNT``     RO      0x00000000  results sent since the last core reset, modulo 2^32
 0x01C    ``REC_COUNT``     RO      0x00000000  reconstructed blocks accepted since the last core reset, modulo 2^32
 0x020    ``CONFIG``        RO      LANES       ``[3:0]`` number of lanes
-=======  ================  ======  ==========  ===========================================================================================================
+=======  ================  ======  ==========  =============================================================================================================================================================
 
 ``ID`` reads ``0x1BC00100`` in revision 1.1, whose RTL is that of release
 1.0 (RTL revision 1.0), and ``0x1BC00102`` in revision 1.2. Firmware that
@@ -211,10 +217,11 @@ In revision 1.2 you can change ``FRAME_SIZE`` and ``FRAME_START`` at any
 time, with no reset. The source stream samples them at its frame start,
 and the reconstruction stream takes the same values from the source
 stream (specification, Frame geometry). A change takes effect at the next
-source frame start. A write whose response arrives before the first beat
-of a frame is offered applies to that frame. One whose address and data
-are accepted after the last beat of the frame's first block does not, and
-applies to the first frame whose first beat is offered after its response.
+source frame start. A write whose response is presented (``bvalid`` at 1)
+before the first beat of a frame is offered applies to that frame. One
+whose address and data are accepted after the last beat of the frame's
+first block does not, and applies to the first frame whose first beat is
+offered after its response.
 When you change both registers, write ``FRAME_START`` first if
 ``START_CTU_ROW`` falls and ``FRAME_SIZE`` first if it rises, so that a
 frame that starts between the two writes still lies inside the ranges.
@@ -231,7 +238,8 @@ start of either stream can fall between the write and the other stream's
 frame start.
 
 The read-only registers show the core domain's state and read their reset
-value during a core reset.
+value during a core reset. A control reset leaves them as they are
+(specification, Resets).
 
 AXI4-Lite behaviour
 ~~~~~~~~~~~~~~~~~~~
@@ -248,9 +256,13 @@ Memory test
 -----------
 
 ``mbist_start`` at 1 for one or more ``clk`` cycles requests a test, as
-does writing 1 to ``MBIST_CTRL.START``. The test starts when the engine is
-idle: no source or reconstructed block partly accepted, no block in the
-signature step, search or SAD check, and no update running. In revision
+does writing 1 to ``MBIST_CTRL.START``. A rising edge of ``mbist_start``
+requests one test, however long the pin stays at 1. The test starts when
+the engine is idle: no source or reconstructed block partly accepted, no
+block in the signature step, search or SAD check, and no update running.
+A block counts as done once its result is in the vector port's buffer,
+which holds the result presented and two more. A further result waits in
+the SAD check and counts as busy. In revision
 1.2 a block that waits at a frame start does not count as partly
 accepted. It waits through the test, with its port closed, and ``STATUS``
 bit 0 does not count it either.

@@ -143,12 +143,22 @@ at most 24, as the requirements demand, and an assertion in the updater
 checks it.
 
 When the engine is busy, the search of S starts later, so more blocks can
-be seen. B is always seen when ``tS - tR >= 14``. B is never seen when its
-map bit is set at or after the edge at which S's vector is first presented
-(``vec_valid`` rising for S), because the copy is taken before that. Between
-the two, either outcome is allowed. Blocks become searchable in the order
-in which they were accepted, so the blocks seen by one search are always a
-leading part of the reconstruction stream.
+be seen. B is always seen when ``tS - tR >= 14`` and B's slot still holds
+B's CTU. B is never seen when its map bit is set at or after the edge at
+which S's vector is first presented (``vec_valid`` rising for S), because
+the copy is taken before that. Between the two, either outcome is allowed.
+Blocks become searchable in the order in which they were accepted, so the
+blocks seen by one search are always a leading part of the reconstruction
+stream.
+
+B stays searchable until the first block of the CTU two to the right of
+B's CTU retags B's slot. That block waits only for blocks already in the
+engine (interface specification, Reconstruction port). A reconstruction
+stream that starts CTU ``n + 2`` before the source stream has sent the last
+block of CTU ``n + 1`` therefore removes CTU ``n`` from the search, and the
+blocks of CTU ``n + 1`` that come later find no candidate in it, however
+early it was reconstructed. A reconstruction stream that follows the
+results never runs that far ahead.
 
 Memories
 --------
@@ -261,9 +271,9 @@ from the merge.
 Block period
 ~~~~~~~~~~~~
 
-The search sets the block period. Searches issue reads back to back, with
-at most 2 cycles between the last read of one search and the first read of
-the next. A text search therefore takes
+While the next block is ready, the search sets the block period. Searches
+issue reads back to back, with at most 2 cycles between the last read of
+one search and the first read of the next. A text search therefore takes
 
 ``112 + 2 + 2 * u`` cycles
 
@@ -275,9 +285,24 @@ Six more updates can fall inside one search before that search alone takes
 longer than 128 cycles. The power-virus run of the testbench
 (``+test=workload``) measures the period (``FIGURE cycles_per_block``).
 
-The ingest of a block needs 16 cycles and the SAD check at most
-``32 + 2 * 8 + 8`` cycles with a full reconstruction burst against it,
-so neither sets the period.
+Block N + 1 is ready once it is ingested into the source buffer that the
+SAD check of block N - 1 releases. Outside a burst of reconstructed blocks
+the SAD check takes 40 cycles and the ingest 16, so a text search never
+waits for them. A burst takes the banks ahead of the SAD check, because
+reconstruction writes and updater reads go first and a SAD row read needs
+all of its two or three banks. While the burst writes the blocks next to
+the one being checked, the check can take several times its 40 cycles, and
+the next ingest and search wait for it. When the reconstruction of a whole
+64-block coding unit arrives as one burst after its last result, a SAD
+check during the burst takes up to about 210 cycles, the last beats of
+consecutive source blocks come up to about 230 cycles apart, a result can
+come about 420 cycles after its block's last beat, and the period stays at
+about 117 cycles, within 128.
+
+A graphics search is one pass of 56 read cycles, shorter than the SAD
+check and the ingest that follows it, so for graphics blocks those two set
+the period: about 62 cycles with one reconstructed block for each source
+block. ``runs/026-block-period.rst`` gives the runs behind these figures.
 
 Reconstruction and update
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -317,10 +342,12 @@ state. The registers keep their values. The engine samples the frame
 registers again at the next frame start of each stream (in revision 1.2,
 at the source stream's, with the hand-over of Frame geometry).
 
-A reset of the control domain alone clears the registers and the AXI4-Lite
-slave. The engine keeps running with the frame configuration that each
-stream sampled at its last frame start (in revision 1.2, that the source
-stream sampled).
+A reset of the control domain alone returns the read-write registers to
+their reset values and clears the AXI4-Lite slave. The read-only registers
+keep showing the core domain's state, and a memory test already requested
+still runs. The engine keeps running with the frame configuration that
+each stream sampled at its last frame start (in revision 1.2, that the
+source stream sampled).
 
 No port accepts a transfer while the logic behind it is in reset, and
 every clock gate's enable is ORed with its domain's reset, so gated
@@ -418,8 +445,8 @@ A write to ``FRAME_SIZE`` or ``FRAME_START`` takes effect at the next
 source frame start. Each frame takes the values that the registers hold at
 the edge of its source frame start:
 
-* a write whose response arrives before the first beat of a frame is
-  offered applies to that frame,
+* a write whose response is presented (``bvalid`` at 1) before the first
+  beat of a frame is offered applies to that frame,
 * a write whose address and data are both accepted after the last beat of
   the frame's first block has been accepted does not apply to that frame.
   It applies to the first frame whose first beat is offered after its
@@ -614,12 +641,16 @@ from a macro.
 The memory test runs March C- on all 12 macros in parallel at the core
 clock: ``w0``, up ``(r0, w1)``, up ``(r1, w0)``, down ``(r0, w1)``, down
 ``(r1, w0)``, ``r0``, with all-0 and all-1 words. It is started by the
-``mbist_start`` pin or the ``MBIST_CTRL`` register. A start waits until the
-engine is idle, and the ports accept no new block from the start request
-until the test ends. The test takes ``10 * 256`` macro access cycles and at
-most 16 cycles more from its start to ``mbist_done``. When it ends, the map is cleared because the macros then hold test
-patterns, ``mbist_done`` rises and ``mbist_fail`` gives the result. The
-per-macro result is in register ``MBIST_RESULT``.
+``mbist_start`` pin or the ``MBIST_CTRL`` register. A start waits until
+the engine is idle, and the ports accept no new block from the start
+request until the test ends. A request is made at the edge that first
+samples ``mbist_start`` at 1, or at the edge at which the response of the
+``MBIST_CTRL`` write is presented. A block whose first beat or row is
+taken up to two edges after that still enters the engine. The test takes
+``10 * 256`` macro access cycles and at most 16 cycles more from its start
+to ``mbist_done``. When it ends, the map is cleared because the macros
+then hold test patterns, ``mbist_done`` rises and ``mbist_fail`` gives the
+result. The per-macro result is in register ``MBIST_RESULT``.
 
 RTL freeze
 ----------

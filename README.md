@@ -52,7 +52,7 @@ and run 018 the function checks of the patched RTL at commit aeca813
 | Setup, `core_clk` 943 ps and `ctl_clk` 1886 ps in `func` and `capture`, 5 ns in `shift` | slack at least 0 with 28 ps of uncertainty, extracted parasitics, 5% OCV | +5.2 ps at SS, +138.6 ps at TT, +178.7 ps at FF | 023 (SS), 020 |
 | Hold at SS, TT, FF | slack at least 0 with 8 ps of uncertainty | +12.9, +9.7, +3.7 ps | 020, 023 (FF) |
 | Port budgets | `rec_*` 610 ps, `src_*` 420 ps, `vec_*` 380 ps, `s_axil_*` and every other port half its clock's period, `BUFx4` driver, 10 fF load | met, in the sign-off's 54 slack items | 020 |
-| Block period | at most 128 cycles | 116 cycles (`cycles_per_block`) | 023 |
+| Block period | at most 128 cycles | 116 cycles (`cycles_per_block`); at most 116.74 with 64-block reconstruction bursts, 61.5 for graphics blocks | 023, 026 |
 | Reconstructed block searchable | at most 24 cycles | 14 cycles (`update_visible_cycles`) | 023 |
 | Size | 48,000 cells planned, at most 96,000 | 70,400 after synthesis, 76,779 placed, 10,240 um2 of cells | 023, 020 (placed) |
 | Outline | 1.4:1, `die_area_um2` at most 37,728 um2 | 37,728 um2, release 1.1's outline | 023 |
@@ -69,7 +69,7 @@ and run 018 the function checks of the patched RTL at commit aeca813
 | Change from release 1.1 | cells added at most 559, nets routed again at most 1,218, no cell moved, `[frozen]` items unchanged | 532, 1,160, 0, every item 0 changes | 023 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20; 31 of 33 hand-made mutants of the changed lines caught, the other two answered | 018 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.32% of branches | 018 |
-| Bench on the netlists, fault case | pass, stale-tag fault caught | pass (`gatesim`), fault caught by `frame_edge` | 023 |
+| Bench on the netlists, fault cases | pass, faults caught | pass (`gatesim`, bench before run 025); stale-tag and frame-start stall faults caught by `frame_edge` on the RTL | 023, 025 |
 | Scan shift, reset checks | pass | 16 of 16 chains, no control output unknown on the patched RTL and the final netlist | 023 |
 | Timing models against flat timing | within 2 ps | 2,240 arcs within 2.0 ps at SS and FF | 023 |
 
@@ -138,6 +138,12 @@ Release 1.3 changes these figures of release 1.2 (sign-off of run 024,
   The worked case's timing is an estimate from half-perimeter wires, and
   one of its taps joins a `ctl_clk` to `core_clk` path (design review,
   P3 and P7).
+- Revision 1.2's bench with the frame-start wait bounds restored
+  (`runs/025-frame-start-waits.rst`) has run on the RTL only, not yet on
+  the netlists (`gatesim`).
+- The block period figures under reconstruction bursts and for graphics
+  blocks come from a scratch bench that the repository does not keep
+  (`runs/026-block-period.rst`).
 - Register values outside their stated ranges can still stop a stream
   until a core reset, in both revisions (specification, Frame geometry).
 
