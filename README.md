@@ -20,15 +20,15 @@ keep release 1.1's floorplan, macro and cell placement and clock tree.
 
 | Release | Commit | What it is | Status and record |
 |---|---|---|---|
-| 1.1 | 3dec400 | the frozen RTL and flow | released, SIGNOFF PASS from a fresh clone (`runs/015-rebuild-3dec400.rst`), again at 71f1d67 (`runs/023-rebuild-71f1d67.rst`) |
-| 1.2 | 71f1d67 | frame geometry changes without a core reset, an ECO on release 1.1's database | released, the current release: SIGNOFF PASS from a fresh clone beside release 1.1's (`runs/023-rebuild-71f1d67.rst`, `runs/018-geometry-function.rst`, `runs/020-geometry-eco.rst`) |
-| 1.3 | none yet (stages at 271b49f) | 92 clusters of 22 spare cells for metal-only fixes, an ECO on release 1.2's database | SIGNOFF PASS with 30 checks, `[frozen]` and goals included, and every project check on its database, from stages run one by one on run 023's databases (`runs/024-spares-eco.rst`); not released until one fresh clone signs off all three |
+| 1.1 | 3dec400 | the frozen RTL and flow | released, SIGNOFF PASS from a fresh clone (`runs/015-rebuild-3dec400.rst`), again at 71f1d67 and 911b764 (`runs/023-rebuild-71f1d67.rst`, `runs/027-rebuild-911b764.rst`) |
+| 1.2 | 71f1d67 | frame geometry changes without a core reset, an ECO on release 1.1's database | released, the current release: SIGNOFF PASS from a fresh clone beside release 1.1's (`runs/023-rebuild-71f1d67.rst`, `runs/018-geometry-function.rst`, `runs/020-geometry-eco.rst`), again at 911b764 with the restored frame-start bounds of its bench (`runs/027-rebuild-911b764.rst`, `runs/025-frame-start-waits.rst`) |
+| 1.3 | none yet (stages at 271b49f) | 92 clusters of 22 spare cells for metal-only fixes, an ECO on release 1.2's database | SIGNOFF PASS with 30 checks, `[frozen]` and goals included, and every project check on its database, from stages run one by one on run 023's databases (`runs/024-spares-eco.rst`); the fresh clone at 911b764 was stopped in its route stage (`runs/027-rebuild-911b764.rst`), so it is not released |
 
 A fresh clone holds no tags, so releases are named by commit. One `make
-signoff` in a fresh clone of 71f1d67 signed off both releases: release
-1.1 with 28 checks and revision 1.2 with 30 (`lock`, `[frozen]` and the
-goals included), every project check passing on both databases
-(`runs/023-rebuild-71f1d67.rst`). Revision 1.2 removes release 1.1's rule
+signoff` in a fresh clone of 911b764 signed off release 1.1 with 28 checks
+and revision 1.2 with 30 (`lock`, `[frozen]`, the goals and both bench
+faults included), every project check passing on both databases and every
+figure equal to run 023's (`runs/027-rebuild-911b764.rst`). Revision 1.2 removes release 1.1's rule
 that the firmware must reset the core between frames of different
 geometry, and its `ID` reads `0x1BC00102`. The specification (Frame
 geometry) and the interface specification give the rules,
@@ -41,7 +41,8 @@ attempts and release 1.1's results.
 The targets are the specification's and `signoff/tonatiuh_ibc.limits.toml`'s.
 The results are release 1.2's. Run 023 is the fresh clone at commit
 71f1d67 (`runs/023-rebuild-71f1d67.rst`), whose figures equal the
-`tonatiuh_ibc_geometry` rows of `runs/signoff.csv`. Run 020 is run 12 of
+`tonatiuh_ibc_geometry` rows of `runs/signoff.csv` and those of run 027 at
+911b764. Run 020 is run 12 of
 the ECO, with its sign-off at commit cb2e01b (`runs/020-geometry-eco.rst`),
 and run 018 the function checks of the patched RTL at commit aeca813
 (`runs/018-geometry-function.rst`). Release 1.1's figures are in
@@ -69,7 +70,7 @@ and run 018 the function checks of the patched RTL at commit aeca813
 | Change from release 1.1 | cells added at most 559, nets routed again at most 1,218, no cell moved, `[frozen]` items unchanged | 532, 1,160, 0, every item 0 changes | 023 |
 | Mutants | 26 of 30, 14 of 20 | 29 of 30, 17 of 20; 31 of 33 hand-made mutants of the changed lines caught, the other two answered | 018 |
 | Coverage | 90% of lines and branches | 100% of lines, 99.32% of branches | 018 |
-| Bench on the netlists, fault cases | pass, faults caught | pass (`gatesim`, bench before run 025); stale-tag and frame-start stall faults caught by `frame_edge` on the RTL | 023, 025 |
+| Bench on the netlists, fault cases | pass, faults caught | pass (`gatesim`); stale-tag and frame-start stall faults caught by `frame_edge` | 027, 025 |
 | Scan shift, reset checks | pass | 16 of 16 chains, no control output unknown on the patched RTL and the final netlist | 023 |
 | Timing models against flat timing | within 2 ps | 2,240 arcs within 2.0 ps at SS and FF | 023 |
 
@@ -91,61 +92,46 @@ Release 1.3 changes these figures of release 1.2 (sign-off of run 024,
 
 ## Open items
 
-- Hold buffers: 2,005 in release 1.1 against the aim of fewer than 1,000,
-  and hold at FF +3.7 ps against +5 ps (`runs/015-rebuild-3dec400.rst`,
-  `runs/010-scan-regroup.rst`, `runs/014-branch-sizing.rst`).
-- Margins are thin: setup +5.2 ps at SS and hold +3.7 ps at FF
-  (`runs/023-rebuild-71f1d67.rst`).
+- Margins are thin: setup +5.2 ps at SS and hold +3.7 ps at FF, with 2,005
+  hold buffers in release 1.1 against an aim of fewer than 1,000
+  (`runs/023-rebuild-71f1d67.rst`, `runs/015-rebuild-3dec400.rst`).
 - The SRAM views are typical only, so every SRAM path is an estimate, and
   the hand-off timing models carry no derate (integration notes, Timing
-  models). The IR analysis counts the SRAM power twice (Liberty power plus
-  the full-access figure), so its power and drop are upper bounds.
+  models). The IR analysis counts the SRAM power twice, so its power and
+  drop are upper bounds.
 - The moved SRAM clock buffers stand up to 115 um from their SRAMs, and the
   ECO stage mends the slew with repeaters (`runs/008-clean-rebuild.rst`).
-- The sign-off's mutant check still counts 7, 96, 97 and 102 as survivors,
-  since it does not read the proofs. The source path proof behind them
-  passed in 327 s but once ran past its one-hour bound on a shared machine
-  (`runs/019-mutant-draws.rst`).
-- Three answers of the further mutant draws are partial. Mutant 100 of
-  `--seed 2` shows only after 2^27 results and stays a survivor, mutant 5
-  of `--seed 3` is proved only with `test_mode` at 0, and mutant 0 of
-  `--seed 4` takes the macros' enable rule from their models
-  (`runs/019-mutant-draws.rst`).
-- Two source path rules compare `search_ctl`'s state with fixed encodings,
-  and `make formal-bad-inputs` reaches one search and its merge only
-  (`runs/019-mutant-draws.rst`).
-- The `rtl` check rests `u_recon_map.map_tag[0]` on 20,000 random cycles,
-  not on a proof (`runs/023-rebuild-71f1d67.rst`).
-- The ECO's held route leaves four end-of-line markers on `net4185` to the
-  sign-off, whose routing check passes them, and its scratch router does
-  not see the rules against held wiring (`runs/020-geometry-eco.rst`).
-- The ECO's repair stage sizes and swaps flavours only, since buffering
-  stopped on `RSZ-0074` and a segmentation fault (`runs/020-geometry-eco.rst`).
-- The release ECO stage's retry on `DRT-1231` has not been seen to run
-  inside a full rebuild (`runs/012-eco-route-retry.rst`).
+- The sign-off's mutant check counts 7, 96, 97 and 102 as survivors, since
+  it does not read their proof, which passed in 327 s but once ran past its
+  one-hour bound on a shared machine. Three answers of the further mutant
+  draws are partial, two source path rules compare `search_ctl`'s state
+  with fixed encodings, and `make formal-bad-inputs` reaches one search and
+  its merge only (`runs/019-mutant-draws.rst`). Neither it nor `make
+  mutant-equiv-geometry` ran again for release 1.3, whose RTL is revision
+  1.2's. The `rtl` check rests
+  `u_recon_map.map_tag[0]` on 20,000 random cycles
+  (`runs/023-rebuild-71f1d67.rst`).
+- Revision 1.2's ECO leaves four end-of-line markers on `net4185` to the
+  sign-off, its scratch router does not see the rules against held wiring,
+  and its repair stage sizes and swaps flavours only
+  (`runs/020-geometry-eco.rst`). The release ECO stage's retry on
+  `DRT-1231` has not been seen to run (`runs/012-eco-route-retry.rst`).
 - A memory-test request under an intra loop that waits for the
   reconstruction port before taking a result locks up in both revisions.
-  Taking every result is a firmware rule (interface specification, Memory test).
-- Release 1.3 has not yet been rebuilt by `make signoff` in a fresh clone
-  beside releases 1.1 and 1.2; its stages ran one by one on run 023's
-  databases (`runs/024-spares-eco.rst`).
-- Release 1.3's held route leaves 8 end-of-line and spacing markers on
-  `spare_c014_tie_low` alone to the sign-off, whose routing and DRC checks
-  pass them, and moves 52 of revision 1.2's nets, two clock leaves among
-  them (`runs/024-spares-eco.rst`).
-- The spare access fault takes out the track grids, so it fails the
-  clearance rule too: no fault of one pin was found that `pin_access` sees.
-  The worked case's timing is an estimate from half-perimeter wires, and
-  one of its taps joins a `ctl_clk` to `core_clk` path (design review,
-  P3 and P7).
-- Revision 1.2's bench with the frame-start wait bounds restored
-  (`runs/025-frame-start-waits.rst`) has run on the RTL only, not yet on
-  the netlists (`gatesim`).
+  Taking every result is a firmware rule (interface specification, Memory
+  test). Register values outside their stated ranges can stop a stream
+  until a core reset (specification, Frame geometry).
+- Release 1.3 has not yet been signed off by `make signoff` in a fresh
+  clone: run 027 stopped in its route stage, so its sign-off rests on
+  stages run one by one on run 023's databases. Its held route leaves 8
+  markers on `spare_c014_tie_low` to the sign-off, which passes them, and
+  moves 52 of revision 1.2's nets. The spare access fault also fails the clearance
+  rule. The worked case's timing is an estimate, and one of its taps joins
+  a `ctl_clk` to `core_clk` path (design review, P3 and P7;
+  `runs/024-spares-eco.rst`).
 - The block period figures under reconstruction bursts and for graphics
   blocks come from a scratch bench that the repository does not keep
   (`runs/026-block-period.rst`).
-- Register values outside their stated ranges can still stop a stream
-  until a core reset, in both revisions (specification, Frame geometry).
 
 ## Tools and use
 
@@ -185,7 +171,8 @@ to `build/tonatiuh_ibc_geometry/` and release 1.3's to
 whose `MANIFEST.txt` names the run and commit of every view. A stage reruns
 when the content of its inputs changes. On 8 threads of a 15-core machine,
 `make signoff` from a fresh clone took 3 hours 8 minutes for releases 1.1 and 1.2
-(`runs/023-rebuild-71f1d67.rst`).
+(`runs/023-rebuild-71f1d67.rst`), and 4 hours on a slower machine
+(`runs/027-rebuild-911b764.rst`).
 
 | Folder | Contents |
 |---|---|
