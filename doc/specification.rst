@@ -287,22 +287,26 @@ longer than 128 cycles. The power-virus run of the testbench
 
 Block N + 1 is ready once it is ingested into the source buffer that the
 SAD check of block N - 1 releases. Outside a burst of reconstructed blocks
-the SAD check takes 40 cycles and the ingest 16, so a text search never
-waits for them. A burst takes the banks ahead of the SAD check, because
+the SAD check takes 40 cycles, or a few more when a reconstructed block
+takes some of its banks, and the ingest 16, so a text search never waits
+for them. A burst takes the banks ahead of the SAD check, because
 reconstruction writes and updater reads go first and a SAD row read needs
-all of its two or three banks. While the burst writes the blocks next to
-the one being checked, the check can take several times its 40 cycles, and
-the next ingest and search wait for it. When the reconstruction of a whole
-64-block coding unit arrives as one burst after its last result, a SAD
-check during the burst takes up to about 210 cycles, the last beats of
-consecutive source blocks come up to about 230 cycles apart, a result can
-come about 420 cycles after its block's last beat, and the period stays at
-about 117 cycles, within 128.
+all of its two or three banks. The arbitration gives the check no share of
+the banks, so only the length of the burst bounds its wait. While the burst
+writes and reads the banks that the survivors' rows need, the check can
+take several times its 40 cycles, and the next ingest and search wait for
+it. The last beats of the source port then come further apart, and results
+come later after their blocks' last beats. How much later depends on which
+banks the survivors' rows need, and so on the picture. When the
+reconstruction of a whole 64-block coding unit arrives as one burst after
+its last result, the period stays at about 117 cycles, within 128.
 
 A graphics search is one pass of 56 read cycles, shorter than the SAD
 check and the ingest that follows it, so for graphics blocks those two set
-the period: about 62 cycles with one reconstructed block for each source
-block. ``runs/026-block-period.rst`` gives the runs behind these figures.
+the period. It is about 62 cycles when each reconstructed block follows
+its own result, and up to about 65 cycles with 64-block bursts, which slow
+the SAD check. ``runs/028-block-period-bursts.rst`` gives the runs behind
+these figures.
 
 Reconstruction and update
 ~~~~~~~~~~~~~~~~~~~~~~~~~

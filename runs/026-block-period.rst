@@ -7,7 +7,9 @@ a full reconstruction burst against it. Two inputs that the interface
 allows do not fit that: the reconstruction of a whole coding unit sent as
 one burst after its last result, and a stream of graphics blocks. These
 runs measured both, and the specification (Pipeline and budgets, Block
-period) now gives their figures. No RTL, bench or layout changed.
+period) gave their figures until run 028 (``028-block-period-bursts.rst``)
+exceeded the burst figures with other colour sets. No RTL, bench or layout
+changed.
 
 Setup
 -----

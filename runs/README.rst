@@ -55,6 +55,7 @@ Date        Commit   Stage reached        WNS       TNS       Hold            Ov
 2026-12-25  8311523  bench study, period  --        --        --              --        --   --      --                  026-block-period.rst
 2026-12-25  911b764  sign-off, fresh      +5.9 ps   0         +3.7 ps at FF   0         0    --      10,186 um2 cells    027-rebuild-911b764.rst
 2026-12-25  911b764  sign-off, fresh 1.2  +5.2 ps   0         +3.7 ps at FF   --        0    76,779  10,240 um2 cells    027-rebuild-911b764.rst
+2026-12-25  2e4794e  bench study, bursts  --        --        --              --        --   --      --                  028-block-period-bursts.rst
 ==========  =======  ===================  ========  ========  ==============  ========  ===  ======  ==================  =======================
 
 The bench and mutation runs that decided RTL changes are in
@@ -68,10 +69,12 @@ cb2e01b and 71f1d67 are in ``021-rebuild-683c233.rst``,
 ``022-rebuild-cb2e01b.rst`` and ``023-rebuild-71f1d67.rst``, the last of
 them with both releases signed off. Release 1.3's spare-cell ECO is in
 ``024-spares-eco.rst``, the frame-start wait bounds of revision 1.2's
-bench in ``025-frame-start-waits.rst``, and the block period under
+bench in ``025-frame-start-waits.rst``, the block period under
 reconstruction bursts and for graphics blocks in ``026-block-period.rst``,
-and the fresh clone at 911b764, stopped in release 1.3's route stage, in
-``027-rebuild-911b764.rst``.
+the fresh clone at 911b764, stopped in release 1.3's route stage, in
+``027-rebuild-911b764.rst``, and the block period under 64-block bursts
+over 64 colour sets, which exceeded run 026's burst figures, in
+``028-block-period-bursts.rst``.
 ``history.rst`` keeps the release
 history: release 1.0, the fresh-clone runs, revision 1.2's ECO attempts,
 release 1.1's targets and results, and the tool workarounds.

@@ -53,7 +53,7 @@ and run 018 the function checks of the patched RTL at commit aeca813
 | Setup, `core_clk` 943 ps and `ctl_clk` 1886 ps in `func` and `capture`, 5 ns in `shift` | slack at least 0 with 28 ps of uncertainty, extracted parasitics, 5% OCV | +5.2 ps at SS, +138.6 ps at TT, +178.7 ps at FF | 023 (SS), 020 |
 | Hold at SS, TT, FF | slack at least 0 with 8 ps of uncertainty | +12.9, +9.7, +3.7 ps | 020, 023 (FF) |
 | Port budgets | `rec_*` 610 ps, `src_*` 420 ps, `vec_*` 380 ps, `s_axil_*` and every other port half its clock's period, `BUFx4` driver, 10 fF load | met, in the sign-off's 54 slack items | 020 |
-| Block period | at most 128 cycles | 116 cycles (`cycles_per_block`); at most 116.74 with 64-block reconstruction bursts, 61.5 for graphics blocks | 023, 026 |
+| Block period | at most 128 cycles | 116 cycles (`cycles_per_block`); about 117 with 64-block reconstruction bursts, about 62 for graphics blocks each followed by its reconstruction | 023, 028 |
 | Reconstructed block searchable | at most 24 cycles | 14 cycles (`update_visible_cycles`) | 023 |
 | Size | 48,000 cells planned, at most 96,000 | 70,400 after synthesis, 76,779 placed, 10,240 um2 of cells | 023, 020 (placed) |
 | Outline | 1.4:1, `die_area_um2` at most 37,728 um2 | 37,728 um2, release 1.1's outline | 023 |
@@ -130,8 +130,9 @@ Release 1.3 changes these figures of release 1.2 (sign-off of run 024,
   a `ctl_clk` to `core_clk` path (design review, P3 and P7;
   `runs/024-spares-eco.rst`).
 - The block period figures under reconstruction bursts and for graphics
-  blocks come from a scratch bench that the repository does not keep
-  (`runs/026-block-period.rst`).
+  blocks come from a patch to revision 1.2's bench that `make` does not
+  run, and the time from a block's last beat to its result under a burst
+  is bounded only by the burst's length (`runs/028-block-period-bursts.rst`).
 
 ## Tools and use
 
